@@ -1,0 +1,464 @@
+.. ===========================================================================
+.. interface.rst : ports, formats, registers and ordering of Tabora-TSU
+.. ===========================================================================
+
+==========================
+Tabora-TSU interface
+==========================
+
+Tabora-TSU (level and top module ``tsu``) is a one-step PTP timestamping unit.
+It takes a segment stream of Interlaken bursts from the receive framer on the
+west edge, updates the correctionField of PTP event messages, and passes the
+stream to the line-side gearbox on the east edge. This document gives what is
+seen at the ports and registers, fully enough to verify the unit from. The
+internal design is in the Tabora-TSU specification.
+
+1 Ports
+=======
+
+All ports are listed below. Inputs and outputs of the segment buses and the
+time bus are sampled and driven by flip-flops at the pins, on the rising edge
+of ``clk``. AHB-Lite ports belong to ``hclk``.
+
++-------------------+-----+--------+-------+--------------------------------------------+
+| Port              | Dir | Width  | Clock | Function                                   |
++===================+=====+========+=======+============================================+
+| clk               | in  | 1      |       | core clock, 1.41 GHz (709 ps)              |
++-------------------+-----+--------+-------+--------------------------------------------+
+| rst_n             | in  | 1      |       | core reset, active low, asynchronous       |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hclk              | in  | 1      |       | AHB-Lite clock, 500 MHz, asynchronous      |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hresetn           | in  | 1      |       | AHB-Lite reset, active low, asynchronous   |
++-------------------+-----+--------+-------+--------------------------------------------+
+| rx_valid          | in  | 1      | clk   | framer presents a segment                  |
++-------------------+-----+--------+-------+--------------------------------------------+
+| rx_ready          | out | 1      | clk   | unit accepts a segment                     |
++-------------------+-----+--------+-------+--------------------------------------------+
+| rx_data           | in  | 512    | clk   | eight 64-bit words                         |
++-------------------+-----+--------+-------+--------------------------------------------+
+| rx_ctrl           | in  | 8      | clk   | bit i marks word i as a control word       |
++-------------------+-----+--------+-------+--------------------------------------------+
+| tx_valid          | out | 1      | clk   | unit presents a segment                    |
++-------------------+-----+--------+-------+--------------------------------------------+
+| tx_ready          | in  | 1      | clk   | gearbox grants a slot 8 cycles ahead       |
++-------------------+-----+--------+-------+--------------------------------------------+
+| tx_data           | out | 512    | clk   | eight 64-bit words                         |
++-------------------+-----+--------+-------+--------------------------------------------+
+| tx_ctrl           | out | 8      | clk   | bit i marks word i as a control word       |
++-------------------+-----+--------+-------+--------------------------------------------+
+| time_count        | in  | 64     | clk   | chip time, scaled nanoseconds (ns x 2^16)  |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hsel              | in  | 1      | hclk  | AHB-Lite slave select                      |
++-------------------+-----+--------+-------+--------------------------------------------+
+| haddr             | in  | 12     | hclk  | byte address                               |
++-------------------+-----+--------+-------+--------------------------------------------+
+| htrans            | in  | 2      | hclk  | transfer type                              |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hwrite            | in  | 1      | hclk  | write when high                            |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hsize             | in  | 3      | hclk  | transfer size, only 2 (32 bits) is served  |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hburst            | in  | 3      | hclk  | ignored                                    |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hprot             | in  | 4      | hclk  | ignored                                    |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hwdata            | in  | 32     | hclk  | write data                                 |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hready            | in  | 1      | hclk  | previous transfer on the bus has ended     |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hreadyout         | out | 1      | hclk  | this slave ends the data phase             |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hresp             | out | 1      | hclk  | 0 OKAY, 1 ERROR                            |
++-------------------+-----+--------+-------+--------------------------------------------+
+| hrdata            | out | 32     | hclk  | read data                                  |
++-------------------+-----+--------+-------+--------------------------------------------+
+| scan_en           | in  | 1      |       | scan shift enable                          |
++-------------------+-----+--------+-------+--------------------------------------------+
+| test_mode         | in  | 1      |       | test mode, 0 in functional operation       |
++-------------------+-----+--------+-------+--------------------------------------------+
+| scan_in           | in  | 8      |       | scan chain inputs                          |
++-------------------+-----+--------+-------+--------------------------------------------+
+| scan_out          | out | 8      |       | scan chain outputs                         |
++-------------------+-----+--------+-------+--------------------------------------------+
+
+Word i of a segment is ``data[64*i+63:64*i]``. Word 0 is the first word of
+the segment in stream order. Within a word, byte 0 is bits 63 to 56 and is
+first in stream order, so a packet's bytes are in network order.
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. Chains 0 to 6
+hold ``clk`` registers and chain 7 holds ``hclk`` registers.
+
+2 Segment stream
+================
+
+2.1 Words and bursts
+--------------------
+
+Each word is a data word (control flag 0) or a control word (flag 1). A
+burst is a burst control word followed by its data words. It ends at the next
+control word of either type, which carries the burst's end-of-packet code and
+its CRC24. A packet is carried by one or more bursts of one channel, the
+first with SOP set.
+
+The framer keeps these rules, and the unit's edits and holds rely on them:
+
+* a burst carries 8 to 32 data words (64 to 256 bytes of word space);
+* the last word of a packet carries 1 to 8 valid bytes, given by the end code;
+* bursts of different channels follow each other only at burst boundaries;
+* ``rx_data`` and ``rx_ctrl`` may hold any value while ``rx_valid`` is low.
+
+A segment may hold words of two bursts: the end of one and the start of the
+next. Gaps may fall anywhere, including inside a burst.
+
+2.2 Control word
+----------------
+
+Control words follow the burst control word format of the Interlaken Protocol
+Definition (Revision 1.2), with the fields below. Fields that the unit does not
+use are ignored on input and zero on output.
+
++---------+-------------+-------------------------------------------------+
+| Bits    | Field       | Meaning                                         |
++=========+=============+=================================================+
+| 63      | type        | 1 burst control word, 0 idle control word       |
++---------+-------------+-------------------------------------------------+
+| 62      | SOP         | the burst that follows starts a packet          |
++---------+-------------+-------------------------------------------------+
+| 61:58   | EOP_Format  | end code of the burst that precedes             |
++---------+-------------+-------------------------------------------------+
+| 57:39   | unused      | calendar and flow control, ignored              |
++---------+-------------+-------------------------------------------------+
+| 38:32   | channel     | channel of the burst that follows, 0 to 127     |
++---------+-------------+-------------------------------------------------+
+| 31:24   | unused      | ignored                                         |
++---------+-------------+-------------------------------------------------+
+| 23:0    | CRC24       | check value, see 2.3                            |
++---------+-------------+-------------------------------------------------+
+
+SOP and channel have meaning only in a burst control word. The end codes are
+listed below.
+
++------------+-------------------------------------------------------+
+| EOP_Format | Meaning                                               |
++============+=======================================================+
+| 0000       | no end of packet (or no burst precedes)               |
++------------+-------------------------------------------------------+
+| 0001       | end of packet with error, 8 valid bytes               |
++------------+-------------------------------------------------------+
+| 1nnn       | end of packet, nnn valid bytes (000 means 8)          |
++------------+-------------------------------------------------------+
+| other      | taken as 0000 and counted as a protocol error         |
++------------+-------------------------------------------------------+
+
+2.3 CRC24
+---------
+
+Every control word carries a CRC24 over the data words since the previous
+control word, followed by the control word itself with bits 23:0 taken as
+zero. For an idle control word that follows another control word, the span is
+the word alone. The check value is computed as below, with polynomial
+x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 + x^8 + x^6 + x^5 + x + 1
+(0x328B63), bits fed from bit 63 down to bit 0 of each word.
+
+::
+
+    crc = 0xFFFFFF
+    for each word w of the span, in stream order:
+        for i = 63 down to 0:
+            feedback = bit 23 of crc XOR bit i of w
+            crc = (crc << 1) & 0xFFFFFF
+            if feedback: crc = crc XOR 0x328B63
+    CRC24 = crc XOR 0xFFFFFF
+
+A burst fails its check when the control word that ends it carries a wrong
+CRC24. A wrong CRC24 in any other control word is counted only.
+
+2.4 Output stream
+-----------------
+
+The output stream keeps the input's data words, in the same order within each
+channel, and builds every control word afresh. An output burst is a burst
+control word (channel and SOP), its data words, and a closing control word
+whose EOP_Format is the burst's end code. Every output control word carries a
+CRC24 computed as in 2.3 over the output stream. Where the input burst failed
+its check, the closing control word of every output burst made from it
+carries the complemented CRC24 (bitwise inverted). Positions of a segment
+that carry no data word and no opening or closing word are idle control
+words.
+
+The unit may divide an input burst into several output bursts (a held burst
+leaves as its own output burst, see 4), and it may change the position of
+words within segments and the number of segments. Bursts of different
+channels may interleave at burst boundaries in another order than at the
+input. The order of a channel's words is kept.
+
+3 Handshakes and timing
+=======================
+
+3.1 Framer side
+---------------
+
+A segment is transferred in each cycle in which ``rx_valid`` and ``rx_ready``
+are both high. ``rx_ready`` comes from a flip-flop. It is low during a core
+reset and for the two cycles after the reset synchronizer releases. The
+unit never loses an accepted segment.
+
+3.2 Gearbox side
+----------------
+
+The gearbox has a fixed ready latency R of 8 cycles: ``tx_valid`` may be high
+in cycle t only if ``tx_ready`` was high in cycle t - 8. ``tx_valid`` is low
+during a core reset. A segment is presented for one cycle, and the gearbox
+takes every presented segment. A cycle granted by ``tx_ready`` need not be
+used.
+
+3.3 Latency
+-----------
+
+A segment that meets no wait leaves the east register 13 cycles after it
+entered the west register. A segment that holds words of two bursts takes one
+more cycle for the second. The latency of an unheld burst, from the cycle its
+closing control word enters the west register to the cycle it leaves the
+east register, is at most 15 cycles, less every cycle in that interval in
+which the gearbox withheld a slot (``tx_ready`` low 8 cycles before). Waits
+for a release (section 4.3) count.
+
+3.4 Time stamps
+---------------
+
+``time_count`` is sampled every cycle. A packet's arrival time t_arr is the
+value of ``time_count`` in the cycle in which the segment holding the
+packet's first data word is transferred on the framer side. Its departure
+time t_dep is the value of ``time_count`` in cycle c - 8, where c is the
+cycle in which ``tx_data`` carries the packet's first data word. The eight
+cycles from that sample to the east register are fixed, so they are part of
+the calibrated constant.
+
+4 PTP processing
+================
+
+4.1 Event messages
+------------------
+
+Byte offsets below count from the packet's first byte. The unit recognises
+the forms in the table, with at most one VLAN tag (TPID 0x8100, which moves
+every later field by 4 bytes). The PTP header is 2 bytes of type and version,
+then messageLength, and the correctionField at PTP header bytes 8 to 15.
+
++-------------+---------------------------------------------------+------+-------+
+| Form        | Conditions                                        | PTP  | Field |
++=============+===================================================+======+=======+
+| Ethernet    | EtherType 0x88F7                                  | 14   | 22    |
++-------------+---------------------------------------------------+------+-------+
+| IPv4 UDP    | EtherType 0x0800, IP byte 0 = 0x45, IP bytes 6-7  | 42   | 50    |
+|             | AND 0x3FFF = 0, protocol 17, UDP port 319         |      |       |
++-------------+---------------------------------------------------+------+-------+
+| IPv6 UDP    | EtherType 0x86DD, IP byte 0 bits 7:4 = 6, next    | 62   | 70    |
+|             | header 17, UDP port 319                           |      |       |
++-------------+---------------------------------------------------+------+-------+
+
+The offsets are for untagged packets. The UDP port is the destination port.
+A packet is an event message when the conditions hold, PTP byte 0 bits 3:0
+(messageType) is 0 to 3, and PTP byte 1 bits 3:0 (versionPTP) is 2. Every
+other packet passes unchanged.
+
+An event message is edited when its correctionField lies within the packet,
+and while CONTROL.EDIT is 1:
+
+* correctionField (8 bytes, big-endian) becomes
+  old + t_dep - t_arr + CAL, modulo 2^64;
+* IPv4: the UDP checksum (UDP bytes 6 and 7, packet bytes 40-41) becomes 0;
+* IPv6: the checksum trailer is fixed where it applies (4.2).
+
+A packet that ends before its correctionField ends is not edited and is
+counted in TRUNCATED.
+
+4.2 IPv6 checksum trailer
+-------------------------
+
+The trailer is the 16-bit word at UDP payload offset messageLength (packet
+byte 62 + messageLength untagged). It applies when messageLength is even and
+the UDP length is at least messageLength + 10. With one's complement sums,
+
+::
+
+    add(a, b)  = s & 0xFFFF + (s >> 16), where s = a + b
+    sum(x)     = add(add(add(x[63:48], x[47:32]), x[31:16]), x[15:0])
+    trailer'   = add(add(trailer, sum(old)), ~sum(new) & 0xFFFF)
+
+so the UDP checksum stays valid. The trailer is fixed when it lies in the
+burst that holds the correctionField's last byte, or, for a held burst
+(4.3), in the channel's next burst. Otherwise the message is edited with its
+trailer unchanged and counted in TRAILER_MISSED.
+
+4.3 Held bursts
+---------------
+
+A packet's first burst is held when the packet is an IPv6 event message, or
+may be one with its messageType still to come, and the burst ends before the
+end of the correctionField or before the end of an applying trailer. A
+trailer that would end beyond packet byte 255 is taken as ending beyond the
+burst. A held burst waits in the hold buffer, one entry for each channel.
+It is released as its own output burst directly before the channel's next
+burst, and takes its departure time then. Its edits and those of the next
+burst are made together.
+
++-------------------------------------------+---------------------------------------------+
+| The channel's next burst                  | Outcome                                     |
++===========================================+=============================================+
+| continues the packet                      | held burst released edited, then the next   |
+|                                           | burst with its own edits                    |
++-------------------------------------------+---------------------------------------------+
+| continues the packet, but the message     | both pass unedited                          |
+| proves not to be an event message         |                                             |
++-------------------------------------------+---------------------------------------------+
+| continues the packet and fails its CRC24  | as continuing; the next burst leaves with   |
+|                                           | a complemented CRC24 and the packet is lost |
+|                                           | downstream, as at the input                 |
++-------------------------------------------+---------------------------------------------+
+| ends the packet before the field ends     | both pass unedited, counted in TRUNCATED    |
++-------------------------------------------+---------------------------------------------+
+| starts a new packet (SOP)                 | held burst released unedited before it,     |
+|                                           | counted in TRUNCATED                        |
++-------------------------------------------+---------------------------------------------+
+| never comes                               | held burst stays held until a core reset    |
++-------------------------------------------+---------------------------------------------+
+
+A held burst whose own input CRC24 failed is released with a complemented
+CRC24. The number of held bursts reads in HELD.
+
+4.4 Channels after a core reset
+-------------------------------
+
+After a core reset every channel is closed. A burst of a closed channel is
+dropped, with its data words counted in DROPPED, until the channel's next
+burst with SOP, which opens it. Data words outside any burst are dropped and
+counted the same way.
+
+5 Registers
+===========
+
+5.1 Access
+----------
+
+The slave serves 32-bit accesses (``hsize`` = 2) to word-aligned addresses. A
+transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high. Every
+register lives in the core domain: the access crosses to ``clk`` and back, with
+``hreadyout`` low meanwhile, and then ends with OKAY. An access with another
+size, and any access while the core domain is in reset, ends with a two-cycle
+ERROR response and has no effect. Reserved addresses read 0 and ignore
+writes. Counters add every event of a cycle, wrap at 2^32 and clear on a
+write of 1 to COUNTER_CLEAR bit 0.
+
+The register map is below.
+
++--------+----------------+------+------------+----------------------------------------------+
+| Offset | Name           | Type | Reset      | Contents                                     |
++========+================+======+============+==============================================+
+| 0x000  | ID             | RO   | 0x54535541 | identification                               |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x004  | CONTROL        | RW   | 0x00000001 | bit 0 EDIT: edit and hold event messages     |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x008  | CAL_LO         | RW   | 0          | calibrated constant, bits 31:0 (staged)      |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x00C  | CAL_HI         | RW   | 0          | bits 63:32; a write also loads staged CAL_LO |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x010  | HELD           | RO   | 0          | bits 7:0, bursts in the hold buffer          |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x020  | SEGMENTS       | RO   | 0          | segments transferred from the framer         |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x024  | BURSTS         | RO   | 0          | burst control words received                 |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x028  | CRC_ERRORS     | RO   | 0          | control words with a wrong CRC24             |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x02C  | EDITED         | RO   | 0          | event messages edited                        |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x030  | HOLDS          | RO   | 0          | bursts held                                  |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x034  | DROPPED        | RO   | 0          | data words dropped                           |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x038  | TRAILER_MISSED | RO   | 0          | edited messages whose trailer was not fixed  |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x03C  | TRUNCATED      | RO   | 0          | event messages left unedited, cut short      |
++--------+----------------+------+------------+----------------------------------------------+
+| 0x040  | COUNTER_CLEAR  | WO   |            | bit 0: clear every counter                   |
++--------+----------------+------+------------+----------------------------------------------+
+
+CAL is a two's complement value in scaled nanoseconds. A write to CAL_LO is
+staged, and a write to CAL_HI makes the pair take effect in one cycle, so the
+edit logic never sees half of an update. CAL_LO reads back the value in
+effect.
+
+6 Resets
+========
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer. The minimum lengths below cover the synchronizers, one
+cycle with every clock gate open, and the crossing handshake in the other
+domain.
+
++---------+------------------------------------------+------------------------------------------+
+| Reset   | Minimum low time                         | Effect                                   |
++=========+==========================================+==========================================+
+| rst_n   | 10 cycles of clk and 3 cycles of hclk    | core registers, counters and CAL to      |
+|         | (7.1 ns at the nominal clocks)           | reset values; pipeline and hold buffer   |
+|         |                                          | emptied; every channel closed            |
++---------+------------------------------------------+------------------------------------------+
+| hresetn | 4 cycles of hclk                         | AHB-Lite slave idle; core registers keep |
+|         |                                          | their values                             |
++---------+------------------------------------------+------------------------------------------+
+
+During a core reset, segments in the pipeline and held bursts are lost,
+``rx_ready`` and ``tx_valid`` are low, and AHB-Lite accesses end with ERROR.
+During an hclk reset ``hreadyout`` is high and ``hresp`` is OKAY; a transfer
+whose address phase falls in the reset, or in the two hclk cycles after
+``hresetn`` rises, is ignored and reads 0.
+
+7 Where requests meet
+=====================
+
+The outcome wherever two requests meet on one address or resource is given
+below.
+
++----------------------------------------------+----------------------------------------------+
+| Requests                                     | Outcome                                      |
++==============================================+==============================================+
+| a channel's burst ends and its next burst    | the next burst sees the state written by the |
+| starts in the same or the next segment       | first, however close they are                |
++----------------------------------------------+----------------------------------------------+
+| two held bursts in one segment               | cannot occur: the second starts a packet     |
+|                                              | and its first burst needs 8 words, so the    |
+|                                              | segment is split and each is written alone   |
++----------------------------------------------+----------------------------------------------+
+| a release and a burst start in one cycle     | the release runs at the launch stage while   |
+|                                              | the burst start is parsed in the front; the  |
+|                                              | context ports are the front's alone          |
++----------------------------------------------+----------------------------------------------+
+| a burst must be held while its channel's     | cannot occur: a channel's next burst always  |
+| entry is in use                              | releases the entry before it launches        |
++----------------------------------------------+----------------------------------------------+
+| the held burst's next burst never comes,     | see the table in 4.3                         |
+| fails its CRC24 or starts a new packet       |                                              |
++----------------------------------------------+----------------------------------------------+
+| AHB-Lite access while the core is in reset   | ERROR, no effect                             |
++----------------------------------------------+----------------------------------------------+
+| AHB-Lite access in the first hclk cycle      | ERROR, no effect                             |
+| after rst_n rises                            |                                              |
++----------------------------------------------+----------------------------------------------+
+| AHB-Lite access 8 or more hclk cycles after  | served normally                              |
+| rst_n rises                                  |                                              |
++----------------------------------------------+----------------------------------------------+
+| AHB-Lite access between those times          | ERROR or served; the order is free           |
++----------------------------------------------+----------------------------------------------+
+| rst_n asserted while a register access is    | the access ends with ERROR; a write took     |
+| crossing                                     | effect wholly or not at all, and the reset   |
+|                                              | then sets the register to its reset value    |
++----------------------------------------------+----------------------------------------------+
+| hresetn asserted while a register access is  | the access took effect wholly or not at all; |
+| crossing                                     | the core never repeats it                    |
++----------------------------------------------+----------------------------------------------+
+| counter event and COUNTER_CLEAR in one cycle | the counter reads 0 afterwards               |
++----------------------------------------------+----------------------------------------------+
+| CAL_HI write while an edit uses CAL          | the edit takes the old or new pair whole     |
++----------------------------------------------+----------------------------------------------+

@@ -1,0 +1,597 @@
+.. ===========================================================================
+.. spec.rst : Tabora-TSU specification
+.. ===========================================================================
+
+=========================
+Tabora-TSU specification
+=========================
+
+1 Design
+========
+
+Tabora-TSU is a one-step PTP timestamping unit in ASAP7. It sits between the
+Interlaken receive framer (west) and the line-side gearbox (east) and moves
+one 512-bit segment of eight 64-bit words per cycle of a 1.41 GHz core clock.
+For each burst it checks CRC24. For each PTP event message over Ethernet,
+VLAN, IPv4 UDP or IPv6 UDP it adds the residence time and a calibrated
+constant to the correctionField, zeroes the IPv4 UDP checksum and fixes the
+IPv6 checksum trailer. It then builds every control word afresh with a new
+CRC24. Where an IPv6 message's correctionField or trailer continues into the
+channel's next burst, the first burst waits in a hold buffer and leaves
+directly ahead of that next burst. Configuration and counters sit behind an
+AHB-Lite slave.
+
+The block is one level, ``tsu``, with 35 macros of the kit's
+``fakeregfile_128x64`` (1R1W, 128 x 64): three for per-channel context and 32
+for the hold buffer. The ports, formats, registers and the outcome wherever
+requests meet are in the Tabora-TSU interface document. This document gives
+the design that meets them.
+
+The sizing parameter SLOTS, the number of bursts that one segment carries
+through the parser and editor, is 1. A segment that holds words of two
+bursts is split into two parts at stage S1 and takes two cycles (section
+4.2). The throughput this leaves is derived in section 13.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
++-------+--------+-----------+------------------------------------------+
+| Clock | Period | Source    | Registers                                |
++=======+========+===========+==========================================+
+| clk   | 709 ps | north pin | segment path, context, hold, core        |
+|       |        |           | registers and counters                   |
++-------+--------+-----------+------------------------------------------+
+| hclk  | 2 ns   | north pin | AHB-Lite slave, crossing request side    |
++-------+--------+-----------+------------------------------------------+
+
+The clocks are asynchronous to each other. The time bus is synchronous to
+``clk``. The only crossing is the register access handshake (section 11).
+
+2.2 Resets
+----------
+
+Each domain has a reset synchronizer (``tsu_reset_sync``): two flip-flops with
+asynchronous clear, released by the clock. Its output is the domain's
+synchronous reset, which every other register of the domain takes through
+its D input, because the kit's scan flip-flops have no asynchronous reset.
+The reset outputs are asserted from the first clock edge after the pin falls
+until the second edge after it rises.
+
+Every clock gate is enabled while its domain is in reset, so a stalled stage
+is cleared too. The minimum lengths in the interface document (section 6)
+cover two synchronizer edges, one edge with every gate open, and, for
+``rst_n``, three ``hclk`` edges so that the bus side always sees a core reset
+(section 11.3).
+
+A core reset empties the pipeline, clears every held flag and every channel's
+open flag, and sets registers and counters to their reset values. The
+context and hold macros keep their contents, which the open flags make
+harmless: a channel's first burst after the reset must start a packet, and
+its context is then not read (section 6.3).
+
+2.3 Modes
+---------
+
++-------+---------+-----------+--------------------------+
+| Mode  | scan_en | test_mode | Clocks                   |
++=======+=========+===========+==========================+
+| func  | 0       | 0         | clk 709 ps, hclk 2 ns    |
++-------+---------+-----------+--------------------------+
+| shift | 1       | 1         | clk and hclk 10 ns each  |
++-------+---------+-----------+--------------------------+
+
+With ``test_mode`` high, the reset synchronizers pass the reset pins
+straight through, every clock gate passes its clock through its test enable,
+and the RAM wrappers hold both macro enables low. Scan chains stay within one
+clock domain: chains 0 to 6 for ``clk``, chain 7 for ``hclk``.
+
+3 Units
+=======
+
+Each unit is one module. RAMs, clock gates and synchronizers sit behind
+wrappers.
+
++--------------+----------------+-------------------------------------------------+
+| Unit         | Module         | Contents                                        |
++==============+================+=================================================+
+| Top          | tsu            | front, back and register instances, time bus    |
+|              |                | registers, reset synchronizers, scan ports      |
++--------------+----------------+-------------------------------------------------+
+| Front        | tsu_front      | S0 to S6: tsu_rx, tsu_ctx and tsu_parse         |
++--------------+----------------+-------------------------------------------------+
+| Back end     | tsu_back       | S7 to S13: tsu_launch, tsu_hold, tsu_edit and   |
+|              |                | tsu_tx                                          |
++--------------+----------------+-------------------------------------------------+
+| Input stage  | tsu_rx         | west registers and rx_ready (S0), decode and    |
+|              |                | split (S1), CRC24 check (S2 to S4), open flags  |
++--------------+----------------+-------------------------------------------------+
+| Context      | tsu_ctx        | three context RAMs and their forwarding         |
++--------------+----------------+-------------------------------------------------+
+| Parser       | tsu_parse      | first-burst parse, hold decision, pair          |
+|              |                | completion, burst records, S5 and S6            |
++--------------+----------------+-------------------------------------------------+
+| Launch stage | tsu_launch     | launch rule and slot grants (S7), release       |
+|              |                | sequencer, departure time, correction sum (S8)  |
++--------------+----------------+-------------------------------------------------+
+| Hold buffer  | tsu_hold       | 32 RAMs in four banks, write rotation, held     |
+|              |                | flags and count                                 |
++--------------+----------------+-------------------------------------------------+
+| Editor       | tsu_edit       | field write, checksum zero, trailer fix         |
+|              |                | (S9, S10)                                       |
++--------------+----------------+-------------------------------------------------+
+| Output stage | tsu_tx         | control word build and CRC24 (S11, S12), east   |
+|              |                | registers (S13), tx_ready pin register          |
++--------------+----------------+-------------------------------------------------+
+| Registers    | tsu_regs       | AHB-Lite slave, register crossing, core         |
+|              |                | registers and counters                          |
++--------------+----------------+-------------------------------------------------+
+| Wrappers     | tsu_ram,       | RAM macro, clock gate (kit ICG), two-flop       |
+|              | tsu_clock_gate,| synchronizer, reset synchronizer                |
+|              | tsu_sync,      |                                                 |
+|              | tsu_reset_sync |                                                 |
++--------------+----------------+-------------------------------------------------+
+
+4 Pipeline
+==========
+
+4.1 Stages
+----------
+
+The segment path has 14 register stages. The front (S0 to S6) is elastic:
+each stage has its own valid bit and loads when the stage after it is empty
+or advancing, so gaps from the framer close up while the launch stage waits.
+Its 512-bit registers load through clock gates enabled by the stage's load
+condition. The back end (S8 to S13) never stalls, so the cycle at which a
+part leaves the east pins is fixed once it is launched.
+
++-------+------------------------------------------------------------------+
+| Stage | Work                                                             |
++=======+==================================================================+
+| S0    | west registers, time stamp of the segment                        |
++-------+------------------------------------------------------------------+
+| S1    | word decode, burst tracking, split into parts of one burst       |
++-------+------------------------------------------------------------------+
+| S2    | CRC24 word terms, context read for a burst start, first-burst    |
+|       | header checks                                                    |
++-------+------------------------------------------------------------------+
+| S3    | CRC24 sums, context read data, field byte extraction             |
++-------+------------------------------------------------------------------+
+| S4    | CRC24 compare, context forwarding and write at a burst end, pair |
+|       | completion, hold decision, burst record                          |
++-------+------------------------------------------------------------------+
+| S5-S6 | elastic stages ahead of the launch                               |
++-------+------------------------------------------------------------------+
+| S7    | launch: record wait, slot grant, hold write, release sequence    |
++-------+------------------------------------------------------------------+
+| S8    | hold read data merged into release parts, correction sum         |
++-------+------------------------------------------------------------------+
+| S9    | correctionField and IPv4 checksum bytes written                  |
++-------+------------------------------------------------------------------+
+| S10   | IPv6 trailer fixed                                               |
++-------+------------------------------------------------------------------+
+| S11   | control words built, CRC24 word terms                            |
++-------+------------------------------------------------------------------+
+| S12   | CRC24 sums and complement on failed bursts                       |
++-------+------------------------------------------------------------------+
+| S13   | east registers                                                   |
++-------+------------------------------------------------------------------+
+
+4.2 Parts
+---------
+
+S1 turns each segment into one or more parts. A part holds the words of at
+most one burst, at their positions in the segment. Each of its eight positions
+has one role:
+
++-------+--------+--------------------------------------------------------+
+| Code  | Role   | Meaning                                                |
++=======+========+========================================================+
+| 0     | empty  | no word; leaves as an idle control word                |
++-------+--------+--------------------------------------------------------+
+| 1     | data   | a data word of the part's burst                        |
++-------+--------+--------------------------------------------------------+
+| 2     | open   | the burst control word that starts the part's burst    |
++-------+--------+--------------------------------------------------------+
+| 3     | close  | the control word that ends the part's burst            |
++-------+--------+--------------------------------------------------------+
+
+Data words of a part are at consecutive positions. A part holds an open word,
+data words, or a close word, in that order, and never both an open and a
+close word. S1 splits a segment at every burst control word that follows a
+data or close word of an earlier burst in the segment. A control word that
+ends one burst and starts the next appears in both parts, as close in the
+first and as open in the second. Idle control words that end nothing become
+empty positions. A part left with no data, open or close word is dropped.
+
+S1 emits one part a cycle and holds S0 until the segment's last part has left.
+A segment that ends one burst and starts another therefore takes two cycles.
+S1 tracks the open burst across segments: its channel, its SOP flag, and the
+count of its data words so far. A data word outside a burst, or of a burst
+whose channel is closed, becomes an empty position and is counted in DROPPED.
+
+4.3 Part fields
+---------------
+
+A part carries these fields from S1 to S13. The front passes S6's part to
+the launch stage on a valid and ready handshake (``part_valid``,
+``part_ready``).
+
++------------+-------+-------------------------------------------------------+
+| Field      | Width | Meaning                                               |
++============+=======+=======================================================+
+| data       | 512   | the eight words                                       |
++------------+-------+-------------------------------------------------------+
+| role       | 16    | two bits a position, codes of 4.2                     |
++------------+-------+-------------------------------------------------------+
+| channel    | 7     | the burst's channel                                   |
++------------+-------+-------------------------------------------------------+
+| sop        | 1     | the burst starts a packet                             |
++------------+-------+-------------------------------------------------------+
+| first      | 1     | first part of its burst                               |
++------------+-------+-------------------------------------------------------+
+| last       | 1     | holds the burst's close word                          |
++------------+-------+-------------------------------------------------------+
+| word       | 6     | burst word index of the part's first data word        |
++------------+-------+-------------------------------------------------------+
+| eop        | 4     | EOP_Format of the close word, after 2.2 of the        |
+|            |       | interface (reserved codes made 0000)                  |
++------------+-------+-------------------------------------------------------+
+| err        | 1     | the burst failed its CRC24 check (valid with last)    |
++------------+-------+-------------------------------------------------------+
+
+4.4 Burst records
+-----------------
+
+For every burst the front writes one record into a queue of eight entries,
+in burst order, once all of the burst's edit and hold inputs are known. The
+launch stage takes the head record with the burst's first part and keeps it
+until the burst's last part has launched. The first part waits at S7 until
+its record is at the head of the queue.
+
++-------------------+-------+--------------------------------------------------+
+| Field             | Width | Meaning                                          |
++===================+=======+==================================================+
+| hold              | 1     | write the burst into the hold buffer, launch     |
+|                   |       | nothing                                          |
++-------------------+-------+--------------------------------------------------+
+| pair              | 1     | release the channel's held burst before the      |
+|                   |       | burst's first part                               |
++-------------------+-------+--------------------------------------------------+
+| held_words        | 6     | data words of the held burst (8 to 32)           |
++-------------------+-------+--------------------------------------------------+
+| held_err          | 1     | the held burst failed its CRC24 check            |
++-------------------+-------+--------------------------------------------------+
+| edit              | 1     | the edits below apply to the release (if pair)   |
+|                   |       | and to the burst                                 |
++-------------------+-------+--------------------------------------------------+
+| base_word         | 6     | packet word index of the burst's first data word |
+|                   |       | (0, or held_words with pair)                     |
++-------------------+-------+--------------------------------------------------+
+| field_pos         | 7     | packet byte offset of the correctionField        |
++-------------------+-------+--------------------------------------------------+
+| old_field         | 64    | the correctionField as received                  |
++-------------------+-------+--------------------------------------------------+
+| t_arr             | 64    | the packet's arrival time                        |
++-------------------+-------+--------------------------------------------------+
+| cksum             | 1     | zero the IPv4 UDP checksum                       |
++-------------------+-------+--------------------------------------------------+
+| cksum_pos         | 6     | its packet byte offset (40 or 44)                |
++-------------------+-------+--------------------------------------------------+
+| trailer           | 1     | fix the IPv6 trailer                             |
++-------------------+-------+--------------------------------------------------+
+| trailer_pos       | 9     | its packet byte offset                           |
++-------------------+-------+--------------------------------------------------+
+
+The front sets ``trailer`` only where the trailer lies in the burst (or, with
+pair, in the held burst or the burst), and ``cksum`` only for IPv4. Byte
+positions are packet offsets, so the editor finds them from ``base_word``,
+the part's ``word`` and each data position. A released burst's words have
+packet word indices 0 to held_words - 1.
+
+4.5 Waits
+---------
+
+A part waits only at S7, for one of these:
+
+* its record, when it is the first part of its burst (4.4);
+* a slot grant from the gearbox, when it has something to present (8.2);
+* the release of its channel's held burst, when it is the first part of a
+  burst whose record has ``pair`` (8.3).
+
+The decision window covers the longest wait for a record. A first burst's
+record is complete once the part holding its close word, or its data word at
+the end of the correctionField and of the trailer, is in S3, and the front
+decides from what has reached S3. With at most 32 data words a burst, the
+deciding part is at most four parts behind the first. When the first part
+waits at S7 with S4 to S6 full behind it, the deciding part is therefore in
+S3 at the latest, and the wait always ends. A trailer that would end beyond
+packet byte 255 is decided at messageLength (word 8), since no first burst
+reaches it. A pair's record also needs the context, which its first part
+brings past S4 (section 6.2).
+
+5 Burst processing in the front
+===============================
+
+5.1 First bursts
+----------------
+
+A burst with SOP is a packet's first burst. Its data words are packet words
+0 onward, so its header checks need no context. The front checks the fields
+of section 4.1 of the interface as the words pass S2, keeps the findings of
+the open burst in one set of registers (bursts of different channels follow
+each other only at burst boundaries), and gathers the correctionField's bytes
+at S3. Its record is written when:
+
+* the packet is found not to be an event message, or EDIT is 0 (no edits);
+* the burst ends (close word at S4);
+* the burst has passed the end of its correctionField and of its trailer,
+  or of the correctionField alone where no trailer applies or the form is
+  not IPv6.
+
+The hold decision follows section 4.3 of the interface. A burst is held if it
+is a possible IPv6 event message, does not end its packet, and ends before
+the end of its correctionField or of an applying trailer. A possible message
+is one whose messageType is still to come (untagged, it is packet byte 62;
+tagged, byte 66, which a 64-byte first burst does not reach). A held burst's
+record has only ``hold`` set, and the pair's edits travel in the context.
+
+5.2 Pair completion
+-------------------
+
+The burst after a held burst of the same channel is the pair's second burst.
+Its context (section 6) holds the held burst's findings: its length, error
+flag, form, arrival time, the correctionField bytes it carried, messageType
+and messageLength where seen, and the UDP length. The front completes the
+checks and the correctionField from the second burst's first words and
+writes one record with ``pair`` set:
+
+* SOP on the second burst: release unedited, TRUNCATED counted, and the
+  burst then treated as a first burst;
+* the message proves not to be an event message: release unedited;
+* the packet ends before the correctionField ends: release unedited,
+  TRUNCATED counted;
+* otherwise ``edit`` with the full old correctionField, and ``trailer``
+  where it lies in the held burst or this burst; a trailer beyond is
+  counted in TRAILER_MISSED.
+
+6 Context store
+===============
+
+6.1 Contents
+------------
+
+Three macros, addressed by channel, hold 192 bits per channel. They are read
+at every burst start and written at every burst end. Only a held burst
+writes findings; every other burst end writes ``pending`` = 0.
+
++-------+-------------+-------+---------------------------------------------+
+| Macro | Field       | Bits  | Meaning                                     |
++=======+=============+=======+=============================================+
+| state | pending     | 0     | the channel's last burst was held           |
+|       +-------------+-------+---------------------------------------------+
+|       | held_words  | 6:1   | its data words                              |
+|       +-------------+-------+---------------------------------------------+
+|       | held_err    | 7     | it failed its CRC24 check                   |
+|       +-------------+-------+---------------------------------------------+
+|       | tagged      | 8     | one VLAN tag                                |
+|       +-------------+-------+---------------------------------------------+
+|       | type_seen   | 9     | messageType and version were in the burst   |
+|       |             |       | (they then passed the event check)          |
+|       +-------------+-------+---------------------------------------------+
+|       | length_seen | 10    | messageLength was in the burst              |
+|       +-------------+-------+---------------------------------------------+
+|       | msg_length  | 26:11 | messageLength                               |
+|       +-------------+-------+---------------------------------------------+
+|       | udp_length  | 42:27 | UDP length                                  |
++-------+-------------+-------+---------------------------------------------+
+| time  | t_arr       | 63:0  | the packet's arrival time                   |
++-------+-------------+-------+---------------------------------------------+
+| field | field_bytes | 63:0  | correctionField bytes carried by the held   |
+|       |             |       | burst, at their places, zero elsewhere      |
++-------+-------------+-------+---------------------------------------------+
+
+6.2 Timing and forwarding
+-------------------------
+
+A part reads the context in the cycle it moves from S2 to S3, if it holds an
+open word (read address = its channel). No other read is issued while it
+stays in S3, so the macro outputs hold its data. A part writes the context in
+the cycle it moves from S4 to S5, if it holds a close word. The macros return
+the old contents when a read and a write of one address fall in one cycle.
+
+A channel's next burst can start in the part right after the one that ended
+its last burst, so the data that a starting part reads may be stale by one or
+two writes. The part takes, in order of preference:
+
+1. the write issued in the cycle it moves from S3 to S4, if it is to the
+   same channel (the part ahead leaving S4 as it enters);
+2. the last write to its channel issued while it was in S3, or in the cycle
+   it moved into S3, captured in a bypass register at S3;
+3. the macro output.
+
+Only the part ahead in S4 can write while a part is in S3, and no part
+writes once the reading part is in S4, so these three cases are all. The
+compare against the write address and the 192-bit select sit beside the
+macros. The context model (section 12.1) checks this scheme against a
+single-cycle reference.
+
+6.3 After a core reset
+----------------------
+
+The front keeps one open flag per channel, cleared by a core reset. A burst
+with SOP sets its channel's flag, and its context read data is taken as
+``pending`` = 0. A burst without SOP on a closed channel is dropped at S1.
+
+7 Hold buffer
+=============
+
+The hold buffer is four banks of eight macros, one entry of 32 words for each
+channel, at address = channel. Bank b holds row b of a held burst (data
+words 8b to 8b + 7), and lane w of a bank holds word w of the row. Write
+masks are tied high, because writes are whole words.
+
+A held burst's data word j arrives at segment position (s + j) mod 8, where s
+is the position of its word 0. The hold write rotates the part's data by s so
+that word j reaches lane j mod 8, and enables in each bank only the lanes
+that receive a word of that bank's row. Each macro has its own write enable,
+so one part writes up to two banks at one address. A part holds words of one
+burst, so two held bursts never write in one cycle.
+
+The held flags (one per channel) and the held count live with the buffer. A
+flag is set with the held burst's first part and cleared when its release
+ends. A core reset clears them.
+
+8 Launch stage
+==============
+
+8.1 Launch
+----------
+
+S7 holds one part. It launches the part into S8, or writes it into the hold
+buffer (record ``hold``), or drops it (nothing to present), or waits. While a
+release runs, S7 launches the release's parts instead and the waiting part
+stays.
+
+8.2 Slot grants
+---------------
+
+``tx_ready`` passes the pin register in tsu_tx and one more register, so the
+launch stage sees in cycle m the value of cycle m - 2. A part launched in
+cycle m is on the east pins in cycle m + 6, and so meets the ready latency of
+8. A part, or a release part, with anything to present is launched only in a
+granted cycle.
+
+8.3 Release
+-----------
+
+When the first part of a burst with ``pair`` reaches S7 and its channel's
+held flag is set, the release runs first. It reads the entry row by row and
+presents, in consecutive granted cycles, an open word (channel, SOP) at
+position 0, the held burst's words at positions (j + 1) mod 8, and a close
+word (EOP_Format 0000, error flag ``held_err``) after the last word. The row
+for cycle k is read in cycle k at S7 and merged at S8. Lane 7 of each row is
+kept in a register for the next cycle's position 0. A release of n words
+takes floor((n + 1) / 8) + 1 cycles: two for 8 to 14 words, five for 32.
+
+The held burst has no launched burst open around it, because the part that
+waits is the first part of a new burst, and every earlier part has launched
+with its close word.
+
+8.4 Departure time and sum
+--------------------------
+
+The time bus passes the north pin register and one more register, so the
+launch stage sees in cycle m the value of ``time_count`` in cycle m - 2. That
+value, taken in the cycle in which the part holding the packet's first data
+word launches, is t_dep (section 3.4 of the interface). For a pair it is
+taken with the release's first part. S8 forms
+
+    sum = old_field + t_dep - t_arr + CAL
+
+once per edited packet, and keeps it with old_field for the editor until the
+burst's last part has launched.
+
+9 Editor and output stage
+=========================
+
+S9 writes the sum's bytes over the correctionField's bytes and zeroes the
+IPv4 checksum, in each launched part that holds them. The correctionField
+starts at byte 2 or 6 of a word and spans two words, which can be in
+consecutive parts. S10 fixes the trailer (interface section 4.2), which is
+16-bit aligned and lies in one word.
+
+S11 and S12 build the control words. Empty positions become idle control
+words. An open word becomes a burst control word with the part's channel and
+SOP. A close word becomes an idle control word with the part's EOP_Format.
+The CRC24 is computed after section 2.3 of the interface: a running value
+carries an output burst's data words across parts, and each control word's
+value is complemented where the closed burst's error flag is set. S13 holds
+the east registers; ``tx_valid`` is high for a launched part.
+
+10 Registers and crossing
+=========================
+
+10.1 Core side
+--------------
+
+The registers of the interface document's section 5 sit in the core domain.
+The core units see CONTROL.EDIT and CAL, and send the register block one event
+strobe per counter each cycle (DROPPED takes a count of 0 to 8 words) and
+the held count.
+
+10.2 Crossing
+-------------
+
+A bus access crosses to the core by a four-phase handshake. The bus side
+holds address, write flag and write data in registers without reset, which
+change only while no request is outstanding. It raises ``request``; the core
+side sees it through ``tsu_sync``, performs the access once, holds the read
+data and raises ``acknowledge``; the bus side sees it through ``tsu_sync``,
+ends the transfer and lowers ``request``; the core lowers ``acknowledge``
+when it sees ``request`` low.
+
+10.3 Resets and the crossing
+----------------------------
+
+The core's synchronized reset crosses to the bus side through ``tsu_sync``.
+While the bus side sees the core in reset, it ends every access with ERROR and
+lowers ``request``. After a core reset the core side ignores ``request``
+until it has seen it low, so it never repeats an access that was answered
+with ERROR. A core reset asserted after the core performed a write still
+sets the register to its reset value, so the write took effect wholly and the
+reset then cleared it. An hclk reset clears ``request``; if the core had
+performed the access it stays performed, and the hold registers, which have
+no reset, kept the address and data stable meanwhile. The bus side raises no
+new request until ``acknowledge`` is low. The minimum ``rst_n`` length of
+three hclk cycles lets the two-flop synchronizer on the bus side see every
+core reset.
+
+11 Departures from the plan
+===========================
+
+The plan's shared pool of hold entries with per-channel queues is replaced by
+one entry per channel, as the requirements state it, and the channel's next
+burst waits at S7 for the release. The reasons follow the second review of
+the plan (design review table, rows R16 to R21):
+
+* With queues, a busy channel's releases could only use slots that were
+  empty at S2, so the pool filled and the block hung. Here a release never
+  waits for an empty slot.
+* With queues, a later packet's burst end overwrote the context that a held
+  burst needed at release. Here the next burst carries the held burst's
+  findings in its own record, and no other burst of the channel can come
+  between.
+* The context write at S4 came before the exit time existed. Here every edit
+  of a packet is made within its first burst, or within the held burst and
+  the next one, so no edit input is written back behind S7.
+* Releases into mid-burst gaps could leave a failed burst with a valid CRC24.
+  Here a release runs only ahead of a new burst, with no output burst open.
+* A framer gap held an unrelated burst's last segment at S7. With one burst a
+  part, that burst's part launches on its own.
+
+The cost is that a pair's second burst waits for the release, two to five
+cycles, and the parts behind it wait with it. The held bursts are IPv6 event
+messages in first bursts shorter than their correctionField or trailer.
+
+12 Verification
+===============
+
+12.1 Protocol models
+--------------------
+
+Two Murphi models are checked by ``make model``. The hold model follows the
+held flags, the releases and the channels' next bursts for two channels. The
+context model steps the front's S2 to S5 cycle by cycle, with stalls, the
+macro's read-before-write and exactly the forwarding of section 6.2, against
+a reference that applies each write at once.
+
+12.2 Testbench
+--------------
+
+The self-checking testbench is written from the interface document. Its
+workload run prints ``FIGURE traffic_gbps`` (data words delivered at the east
+port, in Gb/s at the run's period) and ``FIGURE latency_cycles`` (section 3.3
+of the interface).
