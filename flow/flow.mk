@@ -1,0 +1,156 @@
+# ============================================================================
+# flow.mk : floorplan, power grid, scan and placement stages
+# ============================================================================
+
+RESULTS_DIR ?= $(BUILD)
+REPORTS_DIR ?= $(RESULTS_DIR)/reports
+LOG_DIR     ?= $(RESULTS_DIR)/logs
+NETLIST     ?= $(BUILD)/synth.v
+SDC_FILE    ?= constraints/tsu_func.sdc
+OPENROAD    ?= openroad
+CONVERT     ?= convert
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF          := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Slow corner only until the tree is built. RVT is read for the clock gate
+# cells alone, and the macro view comes last because it is in ns.
+LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+LAYOUT_VT := LVT SLVT
+LIB_FILES := $(foreach vt,$(LAYOUT_VT), \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+             $(LIB_DIR)/fakeregfile_128x64.lib
+
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* \
+                  *xp*_ASAP7_75t_* *_ASAP7_75t_R SDFL*_ASAP7_75t_*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die 1.5:1, long edges west and east, core 2962 sites by 896 rows
+DIE_WIDTH        := 164.268
+DIE_HEIGHT       := 246.240
+CORE_MARGIN      := 2.16
+
+# Strips from the core's west edge (um)
+WEST_STRIP       := 38.88
+LANE_PITCH       := 12.4
+CONTEXT_X        := 24.3
+MACRO_HALO       := 0.54
+CHANNEL_DENSITY  := 40
+
+PLACE_SITE       := asap7sc7p5t
+TAP_CELL_NAME    := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE     := 25
+
+# M1 holds the cell pins and rails, so the router reaches pins from M2
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+# Shares of each edge that its pins spread over: the middle of the west
+# and east edges, the west part of the north and south edges
+BUS_SPAN         := 0.5
+NORTH_SPAN       := 0.4
+SOUTH_SPAN       := 0.2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+PDN_RAIL_WIDTH        := 0.018
+PDN_M9_WIDTH          := 0.98
+PDN_M9_PER_LANE       := 4
+PDN_M9_SPACING        := 0.57
+PDN_M9_CHANNEL_OFFSET := 1.1
+PDN_M8_WIDTH          := 0.32
+PDN_M8_ROWS           := 6
+PDN_M5_WIDTH          := 0.12
+PDN_M5_PITCH          := 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+SCAN_CHAINS      := 8
+SCAN_CORE_CHAINS := 7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_DENSITY    := 0.64
+
+# Spare groups and the flops that place each one: the held flags, the
+# release logic and the register block
+SPARE_ANCHORS    := hold   u_back.u_hold.held_flag* \
+                    launch u_back.u_launch.release* \
+                    regs   u_regs.*
+
+export RESULTS_DIR REPORTS_DIR LOG_DIR NETLIST SDC_FILE
+export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DONT_USE_CELLS
+export DIE_WIDTH DIE_HEIGHT CORE_MARGIN WEST_STRIP LANE_PITCH CONTEXT_X MACRO_HALO
+export CHANNEL_DENSITY PLACE_SITE TAP_CELL_NAME TAP_DISTANCE
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUS_SPAN NORTH_SPAN SOUTH_SPAN
+export PDN_RAIL_WIDTH PDN_M9_WIDTH PDN_M9_PER_LANE PDN_M9_SPACING PDN_M9_CHANNEL_OFFSET
+export PDN_M8_WIDTH PDN_M8_ROWS PDN_M5_WIDTH PDN_M5_PITCH
+export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY SPARE_ANCHORS
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+.PHONY: floorplan place layout-picture check-floorplan
+
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(SDC_FILE) $(FLOW_SCRIPTS) flow/flow.mk
+	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	$(PNR) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/2_floorplan.log; exit 1; }
+
+place: $(RESULTS_DIR)/3_place.odb
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+                             flow/reports.tcl
+	$(PNR) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/3_place.log; exit 1; }
+	cat $(REPORTS_DIR)/3_place_summary.txt
+
+# ----------------------------------------------------------------------------
+# Checks and picture
+# ----------------------------------------------------------------------------
+
+CHECK_DB ?= $(RESULTS_DIR)/3_place.odb
+
+check-floorplan: $(CHECK_DB)
+	mkdir -p $(LOG_DIR)
+	CHECK_DB=$(CHECK_DB) $(PNR) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_floorplan.log; \
+	    tail -n 1 $(LOG_DIR)/check_floorplan.log; exit $$status
+
+# The picture is drawn from a DEF, because the open tool reads no
+# database of the router's, and cut to 16 colours to stay small
+PICTURE_DEF ?= $(RESULTS_DIR)/3_place.def
+
+layout-picture: $(PICTURE_DEF)
+	mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(LOG_DIR)/layout_full.png \
+	    $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+	$(CONVERT) $(LOG_DIR)/layout_full.png -colors 16 doc/layout.png
