@@ -1,0 +1,124 @@
+# ============================================================================
+# tools.mk : synthesis, equivalence, router and simulator commands
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+GATESYN      := gatesyn
+EQCHECK      := eqcheck
+PNR_EXE      := $(shell command -v laypnr)
+PNR          := $(PNR_EXE) -threads $(THREADS) -no_splash -exit
+SIM          := poppy sim --threads $(THREADS)
+SIM_VERILATE := poppy verilate
+
+# ----------------------------------------------------------------------------
+# Slow corner libraries
+# ----------------------------------------------------------------------------
+
+ASAP7_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT   := LVT SLVT
+MACRO_LIB  := $(ASAP7_LIB)/fakeregfile_128x64.lib
+
+slow_libs = $(foreach vt,$(1), \
+    $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+GATE_LIB   := $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+SYNTH_LIBS := $(call slow_libs,$(SYNTH_VT)) $(GATE_LIB) $(MACRO_LIB)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR := build/synth
+SYNTH_SDC := constraints/tsu_func.sdc
+
+.PHONY: synth
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(BUILD) $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	touch $(SYNTH_DIR)/synth.start
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) \
+	SYNTH_RESULTS=$(BUILD) SYNTH_WORK=$(SYNTH_DIR) \
+	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@# an RTL file edited during the run would leave a netlist newer than its text
+	@changed="$$(find $(RTL) -newer $(SYNTH_DIR)/synth.start)"; \
+	    if [ -n "$$changed" ]; then rm -f $@; echo "RTL changed during synthesis: $$changed"; exit 1; fi
+	sed -n 's/^Note: \[FLOW-040\] /estimate                 /p' $(SYNTH_DIR)/synth.log >> $(BUILD)/synth_cells.txt
+	grep -h "PROOF-001" $(SYNTH_DIR)/synth.log || true
+	cat $(BUILD)/synth_cells.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# EQ_NETLIST names the netlist to prove, by default the synthesized one. A
+# netlist with stitched chains needs EQ_SCAN=1, which holds the test inputs
+# at 0 and takes scan_out off both designs.
+EQ_NETLIST ?= $(BUILD)/synth.v
+EQ_SCAN    ?= 0
+EQ_WALL_S  ?= 7200
+EQ_DIR     := $(SYNTH_DIR)/eqcheck
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+eq_remove  = $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
+eq_hold    = $(if $(filter 1,$(EQ_SCAN)),constants: {scan_en: 0$(comma) test_mode: 0})
+
+# scan_out becomes an inner wire of the netlist copy
+eq_unscan  = perl -0pe 's/(module\s+$(TOP)\s*\()([^;]*?)\)\s*;/$$1.join(",",grep {!m{^\s*scan_out\s*$$}} split(m{,},$$2)).");"/e; s/\boutput(\s*\[[^\]]*\])?\s*scan_out\s*;/wire$$1 scan_out;/'
+
+define eq_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'hclk']
+control_rule: off
+hints: ['in/stages']
+$(eq_hold)
+threads: $(THREADS)
+budget_wall_s: $(EQ_WALL_S)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+.PHONY: eqcheck
+eqcheck: export EQ_JOB = $(eq_job)
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(eq_remove) \
+	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	    || { tail -n 30 $(EQ_DIR)/ref.log; exit 1; }
+	$(if $(filter 1,$(EQ_SCAN)),$(eq_unscan),cat) $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Equivalence of the flow's last netlist
+# ----------------------------------------------------------------------------
+
+# The placed netlist carries the stitched chains, so the scan inputs are held
+# and scan_out is taken off both sides.
+.PHONY: equivalence
+equivalence:
+	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/3_place.v EQ_SCAN=1 EQ_DIR=$(BUILD)/equivalence
