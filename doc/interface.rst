@@ -148,7 +148,7 @@ listed below.
 +------------+-------------------------------------------------------+
 | 1nnn       | end of packet, nnn valid bytes (000 means 8)          |
 +------------+-------------------------------------------------------+
-| other      | taken as 0000 and counted as a protocol error         |
+| other      | taken as 0000                                         |
 +------------+-------------------------------------------------------+
 
 2.3 CRC24
@@ -217,8 +217,8 @@ used.
 -----------
 
 A segment that meets no wait leaves the east register 13 cycles after it
-entered the west register. A segment that holds words of two bursts takes one
-more cycle for the second. The latency of an unheld burst, from the cycle its
+entered the west register. A segment in which a burst control word ends one
+burst and starts another, at any position, takes one more cycle. The latency of an unheld burst, from the cycle its
 closing control word enters the west register to the cycle it leaves the
 east register, is at most 15 cycles, less every cycle in that interval in
 which the gearbox withheld a slot (``tx_ready`` low 8 cycles before). Waits
@@ -283,7 +283,7 @@ the UDP length is at least messageLength + 10. With one's complement sums,
 
 ::
 
-    add(a, b)  = s & 0xFFFF + (s >> 16), where s = a + b
+    add(a, b)  = (s & 0xFFFF) + (s >> 16), where s = a + b
     sum(x)     = add(add(add(x[63:48], x[47:32]), x[31:16]), x[15:0])
     trailer'   = add(add(trailer, sum(old)), ~sum(new) & 0xFFFF)
 
@@ -296,8 +296,10 @@ trailer unchanged and counted in TRAILER_MISSED.
 ---------------
 
 A packet's first burst is held when the packet is an IPv6 event message, or
-may be one with its messageType still to come, and the burst ends before the
-end of the correctionField or before the end of an applying trailer. A
+may be one with its messageType still to come, the burst does not end the
+packet, and the burst ends before the end of the correctionField or before
+the end of an applying trailer. A burst that ends its packet is never held,
+and a packet that ends before its messageType is not an event message. A
 trailer that would end beyond packet byte 255 is taken as ending beyond the
 burst. A held burst waits in the hold buffer, one entry for each channel.
 It is released as its own output burst directly before the channel's next
@@ -318,6 +320,7 @@ burst are made together.
 |                                           | downstream, as at the input                 |
 +-------------------------------------------+---------------------------------------------+
 | ends the packet before the field ends     | both pass unedited, counted in TRUNCATED    |
+| (only a burst shorter than 8 words can)   |                                             |
 +-------------------------------------------+---------------------------------------------+
 | starts a new packet (SOP)                 | held burst released unedited before it,     |
 |                                           | counted in TRUNCATED                        |
@@ -334,7 +337,8 @@ CRC24. The number of held bursts reads in HELD.
 After a core reset every channel is closed. A burst of a closed channel is
 dropped, with its data words counted in DROPPED, until the channel's next
 burst with SOP, which opens it. Data words outside any burst are dropped and
-counted the same way.
+counted the same way. The first CRC24 span after a core reset starts at the
+first word transferred after the reset.
 
 5 Registers
 ===========
@@ -348,8 +352,10 @@ register lives in the core domain: the access crosses to ``clk`` and back, with
 ``hreadyout`` low meanwhile, and then ends with OKAY. An access with another
 size, and any access while the core domain is in reset, ends with a two-cycle
 ERROR response and has no effect. Reserved addresses read 0 and ignore
-writes. Counters add every event of a cycle, wrap at 2^32 and clear on a
-write of 1 to COUNTER_CLEAR bit 0.
+writes, as do CONTROL bits 31:1. COUNTER_CLEAR reads 0. Counters add every
+event of a cycle, wrap at 2^32 and clear on a write of 1 to COUNTER_CLEAR
+bit 0. While CONTROL.EDIT is 0, no message is edited, held or counted in
+EDITED, TRUNCATED or TRAILER_MISSED.
 
 The register map is below.
 
@@ -451,9 +457,11 @@ below.
 +----------------------------------------------+----------------------------------------------+
 | AHB-Lite access between those times          | ERROR or served; the order is free           |
 +----------------------------------------------+----------------------------------------------+
-| rst_n asserted while a register access is    | the access ends with ERROR; a write took     |
-| crossing                                     | effect wholly or not at all, and the reset   |
-|                                              | then sets the register to its reset value    |
+| rst_n asserted while a register access is    | the access ends with ERROR, or with OKAY     |
+| crossing                                     | when rst_n falls within its last three hclk  |
+|                                              | cycles; a write took effect wholly or not at |
+|                                              | all, and the reset then sets the register to |
+|                                              | its reset value                              |
 +----------------------------------------------+----------------------------------------------+
 | hresetn asserted while a register access is  | the access took effect wholly or not at all; |
 | crossing                                     | the core never repeats it                    |

@@ -30,7 +30,7 @@ the design that meets them.
 The sizing parameter SLOTS, the number of bursts that one segment carries
 through the parser and editor, is 1. A segment that holds words of two
 bursts is split into two parts at stage S1 and takes two cycles (section
-4.2). The throughput this leaves is derived in section 13.
+4.2). The throughput this leaves is derived in section 14.
 
 2 Clocks, resets and modes
 ==========================
@@ -247,9 +247,11 @@ the launch stage on a valid and ready handshake (``part_valid``,
 
 For every burst the front writes one record into a queue of eight entries,
 in burst order, once all of the burst's edit and hold inputs are known. The
-launch stage takes the head record with the burst's first part and keeps it
-until the burst's last part has launched. The first part waits at S7 until
-its record is at the head of the queue.
+launch stage copies the head record into a register of its own when that
+register is empty or the previous burst's last part leaves S7, and pops the
+queue then, so that no S7 decision depends on the queue's outputs in the same
+cycle. A first part waits until the copy holds its record, which costs one
+cycle where the record reaches the head after the part.
 
 +-------------------+-------+--------------------------------------------------+
 | Field             | Width | Meaning                                          |
@@ -286,7 +288,10 @@ its record is at the head of the queue.
 +-------------------+-------+--------------------------------------------------+
 
 The front sets ``trailer`` only where the trailer lies in the burst (or, with
-pair, in the held burst or the burst), and ``cksum`` only for IPv4. Byte
+pair, in the held burst or the burst), and ``cksum`` only for IPv4. With
+``pair``, a ``base_word`` of 0 means that the burst starts a new packet: the
+release then leaves unedited and ``edit`` applies to the burst alone.
+Otherwise ``edit`` applies to both. Byte
 positions are packet offsets, so the editor finds them from ``base_word``,
 the part's ``word`` and each data position. A released burst's words have
 packet word indices 0 to held_words - 1.
@@ -336,7 +341,10 @@ is a possible IPv6 event message, does not end its packet, and ends before
 the end of its correctionField or of an applying trailer. A possible message
 is one whose messageType is still to come (untagged, it is packet byte 62;
 tagged, byte 66, which a 64-byte first burst does not reach). A held burst's
-record has only ``hold`` set, and the pair's edits travel in the context.
+record has ``hold`` set, and the pair's edits travel in the context. Where the
+held burst is also a pair's second burst that starts a new packet, its record
+has ``pair`` too: the release runs first, and the burst is written into the
+entry after the release ends.
 
 5.2 Pair completion
 -------------------
@@ -413,7 +421,14 @@ two writes. The part takes, in order of preference:
 3. the macro output.
 
 Only the part ahead in S4 can write while a part is in S3, and no part
-writes once the reading part is in S4, so these three cases are all. The
+writes once the reading part is in S4, so these three cases are all. Because
+a burst has at least two parts, the read data can be stale by one write only,
+that of the close word of the channel's last burst, and cases 1 and 2 never
+both apply to one part. Under the elastic rule a part stays in S3 only while
+S4 does not advance, so the bypass register is in practice loaded only in the
+cycle the part enters S3; its capture while the part stays there keeps the
+scheme correct under any added stall. The result does not depend on the
+macro's behaviour when a read and a write of one address meet. The
 compare against the write address and the 192-bit select sit beside the
 macros. The context model (section 12.1) checks this scheme against a
 single-cycle reference.
@@ -422,8 +437,11 @@ single-cycle reference.
 ----------------------
 
 The front keeps one open flag per channel, cleared by a core reset. A burst
-with SOP sets its channel's flag, and its context read data is taken as
-``pending`` = 0. A burst without SOP on a closed channel is dropped at S1.
+with SOP on a closed channel sets the channel's flag, and its context read
+data is taken as ``pending`` = 0. On an open channel a burst with SOP reads
+the context like any other burst, so it completes a pair when the channel's
+last burst was held (section 5.2). A burst without SOP on a closed channel is
+dropped at S1.
 
 7 Hold buffer
 =============
@@ -453,7 +471,10 @@ ends. A core reset clears them.
 S7 holds one part. It launches the part into S8, or writes it into the hold
 buffer (record ``hold``), or drops it (nothing to present), or waits. While a
 release runs, S7 launches the release's parts instead and the waiting part
-stays.
+stays. A part with only empty positions is dropped without waiting for a
+record or a grant. A held part is written in the cycle it stands at S7 with its record,
+without a slot grant. The release's first cycle can be the cycle in which the
+pair's record is taken.
 
 8.2 Slot grants
 ---------------
@@ -474,7 +495,14 @@ position 0, the held burst's words at positions (j + 1) mod 8, and a close
 word (EOP_Format 0000, error flag ``held_err``) after the last word. The row
 for cycle k is read in cycle k at S7 and merged at S8. Lane 7 of each row is
 kept in a register for the next cycle's position 0. A release of n words
-takes floor((n + 1) / 8) + 1 cycles: two for 8 to 14 words, five for 32.
+takes floor((n + 1) / 8) + 1 cycles: two for 8 to 14 words, five for 32. A
+row is read only in a granted release cycle, and lane 7 is kept across cycles
+without a grant. Every length from 8 to 32 words can be held, because a
+trailer beyond byte 255 counts as beyond the burst.
+
+The first part of a burst with ``pair`` always finds its channel's held flag
+set, and a first part without ``pair`` always finds it clear. Either mismatch
+is a design fault, which the hold model shows cannot occur.
 
 The held burst has no launched burst open around it, because the part that
 waits is the first part of a new burst, and every earlier part has launched
@@ -492,7 +520,8 @@ taken with the release's first part. S8 forms
     sum = old_field + t_dep - t_arr + CAL
 
 once per edited packet, and keeps it with old_field for the editor until the
-burst's last part has launched.
+burst's last part has launched. The record terms (old_field, -t_arr, CAL) are
+added in carry-save form at S7, and t_dep and the final adder at S8.
 
 9 Editor and output stage
 =========================
@@ -583,10 +612,36 @@ messages in first bursts shorter than their correctionField or trailer.
 --------------------
 
 Two Murphi models are checked by ``make model``. The hold model follows the
-held flags, the releases and the channels' next bursts for two channels. The
-context model steps the front's S2 to S5 cycle by cycle, with stalls, the
-macro's read-before-write and exactly the forwarding of section 6.2, against
-a reference that applies each write at once.
+held flags, the releases and the channels' next bursts for two channels. It
+checks entry ownership, that a release reads only rows already written, the
+release length and close position, channel order at the output, and that the
+hold buffer can always empty. The context model steps the front's S2 to S5
+cycle by cycle, with stalls, the macro's read-before-write and exactly the
+forwarding of section 6.2, against a reference that applies each write at
+once.
+
+The results are below (rumur, four threads).
+
++---------+---------+-------------+---------+----------+
+| Model   | States  | Rules fired | Time    | Verdict  |
++=========+=========+=============+=========+==========+
+| hold    | 406,039 | 11.6 M      | 110 s   | no error |
++---------+---------+-------------+---------+----------+
+| context | 179     | 4,152       | < 1 s   | no error |
++---------+---------+-------------+---------+----------+
+
+Each model was also run with one rule broken (the release after the next
+burst, a release into any idle granted slot, the held flag cleared when the
+release starts, a release that never starts, the context without forwarding
+case 1 or case 2) and each of those variants failed.
+
+The hold model leaves out the front (modelled as a two-burst queue, so record
+timing, S1 to S6 and the edits are not in it), the two-cycle grant pipeline
+(a grant is free each cycle), the S8 merge, core reset, the held count, the
+error flag and the departure time. Rows hold word counts rather than data,
+and held lengths are 8, 14, 15 and 32 words. The context model reduces the
+192-bit context to a three-valued field and leaves out open flags, SOP
+handling, parsing and the S1 split.
 
 12.2 Testbench
 --------------
@@ -595,3 +650,146 @@ The self-checking testbench is written from the interface document. Its
 workload run prints ``FIGURE traffic_gbps`` (data words delivered at the east
 port, in Gb/s at the run's period) and ``FIGURE latency_cycles`` (section 3.3
 of the interface).
+
+13 Floorplan and power grid
+===========================
+
+13.1 Outline and strips
+-----------------------
+
+The outline is 1.5:1 with the long edges west and east. Its size follows the
+expected final cell area, so that utilization (cells, taps and macros over the
+core) ends near 60% after scan, clock tree, hold repair and routing growth. The
+derivation below uses the first full synthesis.
+
++--------------------------------------------------+--------------------+
+| Item                                             | Area (um2)         |
++==================================================+====================+
+| Macros, 35 x 280.9                               | 9,831              |
++--------------------------------------------------+--------------------+
+| Standard cells from synthesis                    | 8,396              |
++--------------------------------------------------+--------------------+
+| Scan flip-flops in place of plain ones           | 1,034              |
++--------------------------------------------------+--------------------+
+| Growth to routing, 16 to 24%                     | 1,509 to 2,263     |
++--------------------------------------------------+--------------------+
+| Hold buffers, 35 x 80 inputs x 5 buffers         | 1,021              |
++--------------------------------------------------+--------------------+
+| Taps and end caps                                | 346                |
++--------------------------------------------------+--------------------+
+| Spare cells                                      | 20                 |
++--------------------------------------------------+--------------------+
+| Total                                            | 22,158 to 22,911   |
++--------------------------------------------------+--------------------+
+
+The core is 159.948 x 241.92 um (38,695 um2, 2,962 sites by 896 rows) inside
+a die of 164.268 x 246.24 um, which gives 57.3 to 59.2% at the end of the
+flow. The outline is fixed with these figures whatever later RTL changes do
+to the cell count.
+
+The floorplan follows the data flow from west to east, with the widths below.
+
++--------+---------+-----------------------------------------------------------+
+| Strip  | Width   | Contents                                                  |
++========+=========+===========================================================+
+| West   | 38.9 um | west registers, decode, CRC24 check, the three context    |
+|        |         | macros in one column at mid height (x = 24.3 um)          |
++--------+---------+-----------------------------------------------------------+
+| Middle | 99.2 um | hold arrays along the north and south edges, parser,      |
+|        |         | launch stage and editor in the band between (107 um)      |
++--------+---------+-----------------------------------------------------------+
+| East   | 21.9 um | control word build, CRC24, east registers                 |
++--------+---------+-----------------------------------------------------------+
+
+Banks 0 and 1 form the north array and banks 2 and 3 the south array. Lane w
+of every bank sits in column w, 12.4 um wide: a macro of 8.36 um and a pin
+channel of 4.04 um on its west side, because the macro pins face west (R0).
+The channels keep general logic at 40% density to leave room for the hold
+buffers at the macro inputs. Each macro has a halo of 0.54 um.
+
+The segment buses are spread over the middle half of the west and east edges,
+each bit in word order on M4 and M6. The AHB-Lite, time bus, clock and reset
+pins sit on the west part of the north edge, and the test pins on the west
+part of the south edge. Signals route on M2 to M7 (M1 carries only cell pins
+and rails), and M8 and M9 carry power.
+
+13.2 Power grid
+---------------
+
+The grid is sized for 150 mW at the typical corner and 0.7 V, which is 214 mA
+for each rail, with 1.5 mW (2.14 mA) in each macro. The 3% drop limit is 21
+mV. The cells draw 139 mA, which is 4.8 uA/um2 or 2.6 uA for each micrometre
+of rail.
+
++---------+---------------------------------------------------------------------+
+| Layer   | Use                                                                 |
++=========+=====================================================================+
+| M1, M2  | rails on every row, 18 nm, together 27.9 ohm/um                     |
++---------+---------------------------------------------------------------------+
+| M2-M9   | single-cut via stacks at every M9 strap crossing (80.7 ohm a stack) |
++---------+---------------------------------------------------------------------+
+| M5      | 0.12 um straps at a 4 um pitch over each macro, onto its M4 pins    |
++---------+---------------------------------------------------------------------+
+| M8      | 0.32 um straps on rails of their own net every six rows (1.62 um)   |
++---------+---------------------------------------------------------------------+
+| M9      | 0.98 um straps, four to a lane (3.1 um pitch), one VDD and one VSS  |
+|         | over every pin channel                                              |
++---------+---------------------------------------------------------------------+
+
+With a stack of each net every 3.1 um along the rails, the rail drop is 0.09
+mV and a stack adds 0.65 mV. The M8 straps are kept narrow so that the other
+net's stacks pass beside them. The connections from M5 to M8 and from M8 to
+M9 use cut pitches of 0.078 um and 0.114 um, which the kit's spacing rules
+need. The block is fed at the chip's bumps: one footprint a net on a 50 um
+grid, with VSS offset by 25 um in both directions, and pads of 10 um. A trial
+analysis on the placed database, with cell power spread by area and fed at
+those bumps, gave 1.9% on VDD and 2.4% on VSS. Sign-off's drop check, with the
+bumps as its power sources, has not run yet.
+
+14 Budgets
+==========
+
+14.1 Stages
+-----------
+
+The stage budget at the slow corner is 709 ps less 21 ps of uncertainty and 5%
+derate on data and clock paths, which leaves about 540 ps of logic after
+clock-to-output and setup. A macro read (218 ps at typical, plus the 10%
+derate that a typical-only view carries) and the 192-bit context select fit
+one stage. A macro input path also carries about 100 ps of hold buffers and
+the macro's setup, which synthesis reserves as a margin. The CRC24 trees are
+split over S2 to S4 at the input and S11 to S12 at the output.
+
+14.2 Ports
+----------
+
+Port budgets are 284 ps west, 461 ps east, 355 ps for the time bus and 900 ps
+for AHB-Lite, counted from the mean clock arrival at the registers. Every
+segment-bus port has its own register at the pin. The gearbox ready crosses
+two registers before the launch stage, which sets the ready latency at 8.
+
+14.3 Throughput and latency
+---------------------------
+
+With SLOTS = 1, every burst boundary that falls inside a segment costs one
+cycle at S1. A 256-byte burst with its control word takes 33 word positions,
+4.125 segments, plus one cycle, which carries 32 x 64 bits in 5.125 cycles, or
+564 Gb/s at 709 ps. Bursts of 64 bytes carry 340 Gb/s in the same way, so the
+unit meets the 450 Gb/s of a 400GbE port for traffic framed in bursts of
+about 128 bytes or more on average (the framer's usual maximum burst of 256
+bytes gives that). The full rate of 722 Gb/s is reached only by segments that
+hold one burst.
+
+A part that meets no wait takes 13 cycles from the west register to the east
+register. A pair's second burst waits at S7 for the release of the held
+burst, two to five cycles, less the launch cycles that the release finds
+empty before it arrives.
+
+14.4 Size
+---------
+
+SLOTS = 1 is the only sizing written. Its first full synthesis counted 55,804
+cells (53,094 after timing fixes in the RTL), against a plan of about 78,000
+for SLOTS = 2 and 52,000 for SLOTS = 1. The SLOTS = 2 variant was not
+written, so the two were not compared by synthesis. The planned size of this
+design is therefore about 55,000 cells.
