@@ -307,15 +307,17 @@ A part waits only at S7, for one of these:
   burst whose record has ``pair`` (8.3).
 
 The decision window covers the longest wait for a record. A first burst's
-record is complete once the part holding its close word, or its data word at
-the end of the correctionField and of the trailer, is in S3, and the front
-decides from what has reached S3. With at most 32 data words a burst, the
-deciding part is at most four parts behind the first. When the first part
-waits at S7 with S4 to S6 full behind it, the deciding part is therefore in
-S3 at the latest, and the wait always ends. A trailer that would end beyond
-packet byte 255 is decided at messageLength (word 8), since no first burst
-reaches it. A pair's record also needs the context, which its first part
-brings past S4 (section 6.2).
+record is written while the part holding its close word, or its data word at
+the end of the correctionField and of the trailer, is in S3. A pair's record is
+written in the cycle after its first part has left S3 and the part holding the
+last word it needs has reached S2, whichever is later, because the held
+burst's findings are taken from the context read data while the first part is
+in S3 (section 6.2). Every record is therefore written before the next burst's
+first part leaves S3, and no part waits in the front. With at most 32 data
+words a burst the deciding part is at most four parts behind the first, so
+with S4 to S6 full behind a waiting first part it is in S3 at the latest, and
+the wait always ends. In a first burst a trailer that would end beyond packet
+byte 255 is decided at messageLength (word 8).
 
 5 Burst processing in the front
 ===============================
@@ -391,9 +393,18 @@ writes findings; every other burst end writes ``pending`` = 0.
 |       +-------------+-------+---------------------------------------------+
 |       | length_seen | 10    | messageLength was in the burst              |
 |       +-------------+-------+---------------------------------------------+
-|       | msg_length  | 26:11 | messageLength                               |
+|       | applies     | 11    | the trailer applies (valid with             |
+|       |             |       | length_seen)                                |
 |       +-------------+-------+---------------------------------------------+
-|       | udp_length  | 42:27 | UDP length                                  |
+|       | field_need  | 18:12 | bytes of the next burst that complete the   |
+|       |             |       | correctionField                             |
+|       +-------------+-------+---------------------------------------------+
+|       | trailer_need| 27:19 | bytes that complete the trailer (511 when   |
+|       |             |       | it ends beyond any next burst)              |
+|       +-------------+-------+---------------------------------------------+
+|       | trailer_pos | 36:28 | packet byte offset of the trailer           |
+|       +-------------+-------+---------------------------------------------+
+|       | udp_length  | 52:37 | UDP length                                  |
 +-------+-------------+-------+---------------------------------------------+
 | time  | t_arr       | 63:0  | the packet's arrival time                   |
 +-------+-------------+-------+---------------------------------------------+
@@ -426,8 +437,10 @@ a burst has at least two parts, the read data can be stale by one write only,
 that of the close word of the channel's last burst, and cases 1 and 2 never
 both apply to one part. Under the elastic rule a part stays in S3 only while
 S4 does not advance, so the bypass register is in practice loaded only in the
-cycle the part enters S3; its capture while the part stays there keeps the
-scheme correct under any added stall. The result does not depend on the
+cycle the part enters S3; its capture while the part stays there is kept
+all the same. The pair completion uses the selected context in every cycle
+the reading part is in S3, and keeps the result formed in the cycle the part
+moves to S4, so it sees exactly the data of the three cases above. The result does not depend on the
 macro's behaviour when a read and a write of one address meet. The
 compare against the write address and the 192-bit select sit beside the
 macros. The context model (section 12.1) checks this scheme against a

@@ -57,7 +57,6 @@ module tsu_front (
 // ----------------------------------------------------------------------------
 
 wire         s5_ready;
-wire         s3_block;
 
 wire [511:0] s1_data;
 wire [15:0]  s1_role;
@@ -116,7 +115,6 @@ tsu_rx u_rx (
     .rx_ready     (rx_ready),
     .time_q0      (time_q0),
     .s5_ready     (s5_ready),
-    .s3_block     (s3_block),
     .s1_data      (s1_data),
     .s1_role      (s1_role),
     .s1_first     (s1_first),
@@ -207,7 +205,6 @@ tsu_parse u_parse (
     .s3_sop            (s3_sop),
     .s3_fresh          (s3_fresh),
     .channel_context   (channel_context),
-    .s3_block          (s3_block),
     .s4_advance        (s4_advance),
     .s4_keep           (s4_keep),
     .s4_data           (s4_data),

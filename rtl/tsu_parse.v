@@ -32,7 +32,6 @@ module tsu_parse (
     input              s3_sop,
     input              s3_fresh,
     input      [191:0] channel_context,
-    output             s3_block,
 
     input              s4_advance,
     input              s4_keep,
@@ -129,6 +128,7 @@ reg          p2_start;
 reg          p2_continues;
 reg  [7:0]   p2_take;
 reg  [2:0]   p2_grab;
+reg  [2:0]   p2_follow;
 reg  [7:0]   p2_present;
 reg  [2:0]   p2_lane_seen;
 reg          p2_tag_1;
@@ -173,6 +173,7 @@ always @(posedge s2_clock) begin
     p2_continues             <= (|s1_role) & ~s1_first;
     p2_take                  <= {8{s1_first}} | ({8{(|s1_role) & ~s1_first}} & s1_present[7:0]);
     p2_grab                  <= {3{s1_first}} | ({3{(|s1_role) & ~s1_first}} & s1_lane_seen);
+    p2_follow                <= {3{(|s1_role) & ~s1_first}} & s1_lane_seen;
     p2_present               <= s1_present[7:0];
     p2_lane_seen             <= s1_lane_seen;
     p2_tag_1                 <= word_1[31:16] == 16'h8100;
@@ -487,74 +488,77 @@ end
 reg  [DECISION_BITS-1:0] past_decision;
 reg                      past_tag_1;
 reg  [2:0]               past_lane;
-reg                      past_lane_type;
-reg  [16:0]              past_trailer_u;
-reg  [16:0]              past_trailer_t;
-reg  [16:0]              past_room_u;
-reg  [16:0]              past_room_t;
-reg  [191:0]             past_lanes;
 reg  [6:0]               past_end;
-reg  [9:0]               past_bytes;
-reg                      past_ended;
 reg  [63:0]              past_time;
 reg  [63:0]              past_held_field;
 reg  [15:0]              past_udp_length;
-reg  [15:0]              past_length;
 reg                      past_type_seen;
+reg                      past_applies;
+reg  [6:0]               past_field_need;
+reg  [8:0]               past_trailer_need;
+reg  [8:0]               past_trailer_pos;
 
-// Findings a held burst leaves in the context, formed as they are kept
-wire        keep_tagged = seen_tag_1;
-wire [63:0] keep_field  = keep_tagged ?
-                          {seen_lane[1] ? seen_lanes[111:64]  : 48'd0,
-                           seen_lane[2] ? seen_lanes[191:176] : 16'd0} :
-                          {seen_lane[0] ? seen_lanes[15:0]    : 16'd0,
-                           seen_lane[1] ? seen_lanes[127:80]  : 48'd0};
+// Findings a held burst leaves in the context, formed as they are kept. The
+// field and trailer ends are kept as counts of bytes that the next burst
+// must bring, so that the pair completion compares them with its own byte
+// count beside the context read. Both forms are worked out, and a copy of
+// the tag selects them, to keep this load off the tag's own select.
+reg         keep_tagged;
+
+always @(posedge s3_clock)
+    keep_tagged <= tag_1;
+
+wire [63:0] keep_field = keep_tagged ?
+                         {seen_lane[1] ? seen_lanes[111:64]  : 48'd0,
+                          seen_lane[2] ? seen_lanes[191:176] : 16'd0} :
+                         {seen_lane[0] ? seen_lanes[15:0]    : 16'd0,
+                          seen_lane[1] ? seen_lanes[127:80]  : 48'd0};
+
+wire [9:0]  keep_bytes     = {seen_end, 3'd0};
+wire [17:0] keep_left_u    = {1'b0, seen_trailer_u} + 18'd1 - {8'd0, keep_bytes};
+wire [17:0] keep_left_t    = {1'b0, seen_trailer_t} + 18'd1 - {8'd0, keep_bytes};
+wire [8:0]  keep_need_u    = keep_left_u[17] ? 9'd0 : (|keep_left_u[16:9]) ? 9'd511 : keep_left_u[8:0];
+wire [8:0]  keep_need_t    = keep_left_t[17] ? 9'd0 : (|keep_left_t[16:9]) ? 9'd511 : keep_left_t[8:0];
+wire [7:0]  keep_field_u   = 8'd78 - keep_bytes[7:0];
+wire [7:0]  keep_field_t   = 8'd82 - keep_bytes[7:0];
+wire        keep_applies_u = ~seen_lanes[48] & ({1'b0, seen_word_7[47:32]} >= seen_room_u);
+wire        keep_applies_t = ~seen_lanes[16] & ({1'b0, seen_word_7[15:0]}  >= seen_room_t);
+
+wire [15:0] keep_udp          = keep_tagged ? seen_word_7[15:0] : seen_word_7[47:32];
+wire        keep_applies      = seen_lane[0] & (keep_tagged ? keep_applies_t : keep_applies_u);
+wire [8:0]  keep_trailer_need = keep_tagged ? keep_need_t : keep_need_u;
+wire [8:0]  keep_trailer_pos  = keep_tagged ? seen_trailer_t[8:0] - 9'd1 : seen_trailer_u[8:0] - 9'd1;
+wire [6:0]  keep_field_need   = (keep_bytes >= (keep_tagged ? 10'd82 : 10'd78)) ? 7'd0 :
+                                keep_tagged ? keep_field_t[6:0] : keep_field_u[6:0];
 
 wire member = |s3_role;
 
 always @(posedge s4_clock) begin
-    if (rst) begin
-        past_lane    <= 3'd0;
-        past_ended   <= 1'b0;
-    end else if (member) begin
-        past_lane    <= seen_lane;
-        past_ended   <= seen_ended;
-    end
+    if (rst)
+        past_lane <= 3'd0;
+    else if (member)
+        past_lane <= seen_lane;
 end
 
 always @(posedge s4_clock) begin
     if (member) begin
-        past_decision  <= seen_decision;
-        past_tag_1     <= seen_tag_1;
-        past_lane_type <= seen_lane_type;
-        past_trailer_u <= seen_trailer_u;
-        past_trailer_t <= seen_trailer_t;
-        past_room_u    <= seen_room_u;
-        past_room_t    <= seen_room_t;
-        past_lanes     <= seen_lanes;
-        past_end       <= seen_end;
-        past_bytes     <= seen_bytes;
-        past_time      <= seen_time;
-        past_held_field <= keep_field;
-        past_udp_length <= keep_tagged ? seen_word_7[15:0] : seen_word_7[47:32];
-        past_length     <= keep_tagged ? seen_lanes[31:16] : seen_lanes[63:48];
-        past_type_seen  <= keep_tagged ? seen_lane[0]      : seen_present[7];
+        past_decision     <= seen_decision;
+        past_tag_1        <= seen_tag_1;
+        past_end          <= seen_end;
+        past_time         <= seen_time;
+        past_held_field   <= keep_field;
+        past_udp_length   <= keep_udp;
+        past_type_seen    <= keep_tagged ? seen_lane[0] : seen_present[7];
+        past_applies      <= keep_applies;
+        past_field_need   <= keep_field_need;
+        past_trailer_need <= keep_trailer_need;
+        past_trailer_pos  <= keep_trailer_pos;
     end
 end
 
 wire                     same      = s3_valid & seen_later;
-wire [DECISION_BITS-1:0] decision  = same ? seen_decision  : past_decision;
-wire [2:0]               view_lane = same ? seen_lane      : past_lane;
-wire                     view_type = same ? seen_lane_type : past_lane_type;
-wire [16:0]              view_trailer_u = same ? seen_trailer_u : past_trailer_u;
-wire [16:0]              view_trailer_t = same ? seen_trailer_t : past_trailer_t;
-wire [16:0]              view_room_u    = same ? seen_room_u    : past_room_u;
-wire [16:0]              view_room_t    = same ? seen_room_t    : past_room_t;
-wire [191:0]             view_lanes     = same ? seen_lanes     : past_lanes;
-wire [6:0]               view_end       = same ? seen_end       : past_end;
-wire [9:0]               view_bytes     = same ? seen_bytes     : past_bytes;
-wire                     view_ended     = same ? seen_ended     : past_ended;
-wire [63:0]              view_time      = same ? seen_time      : past_time;
+wire [DECISION_BITS-1:0] decision  = same ? seen_decision : past_decision;
+wire [63:0]              view_time = same ? seen_time     : past_time;
 
 // ----------------------------------------------------------------------------
 // Burst context
@@ -563,22 +567,23 @@ wire [63:0]              view_time      = same ? seen_time      : past_time;
 // The first part brings the channel context into S4. A channel that was
 // closed before this burst has stale context, so it counts as not pending.
 reg          known;
-reg          known_late;
 reg          decided;
 reg          held;
 reg          burst_sop;
+reg          burst_sop_copy;
 reg          burst_pending;
 reg  [5:0]   burst_held_words;
 reg          burst_held_err;
 reg          burst_tagged;
 reg          burst_type_seen;
 reg          burst_length_seen;
-reg  [15:0]  burst_length;
+reg          burst_applies;
+reg  [6:0]   burst_field_need;
+reg  [8:0]   burst_trailer_need;
+reg  [8:0]   burst_trailer_pos;
 reg  [15:0]  burst_udp_length;
 reg  [63:0]  burst_time;
 reg  [63:0]  burst_field;
-reg  [16:0]  burst_trailer;
-reg  [16:0]  burst_room;
 
 wire open_burst = s3_advance & s3_first;
 wire fire;
@@ -586,101 +591,120 @@ wire fire_hold;
 
 always @(posedge clk) begin
     if (rst) begin
-        known         <= 1'b0;
-        known_late    <= 1'b0;
-        decided       <= 1'b0;
-        held          <= 1'b0;
-        burst_sop     <= 1'b0;
-        burst_pending <= 1'b0;
+        known          <= 1'b0;
+        decided        <= 1'b0;
+        held           <= 1'b0;
+        burst_sop      <= 1'b0;
+        burst_sop_copy <= 1'b0;
+        burst_pending  <= 1'b0;
     end else if (open_burst) begin
-        known         <= 1'b1;
-        known_late    <= 1'b0;
-        decided       <= 1'b0;
-        held          <= 1'b0;
-        burst_sop     <= s3_sop;
-        burst_pending <= channel_context[0] & ~s3_fresh;
-    end else begin
-        known_late <= known;
-        if (fire) begin
-            decided <= 1'b1;
-            held    <= fire_hold;
-        end
+        known          <= 1'b1;
+        decided        <= 1'b0;
+        held           <= 1'b0;
+        burst_sop      <= s3_sop;
+        burst_sop_copy <= s3_sop;
+        burst_pending  <= channel_context[0] & ~s3_fresh;
+    end else if (fire) begin
+        decided        <= 1'b1;
+        held           <= fire_hold;
     end
 end
 
 always @(posedge s4_clock) begin
     if (s3_first) begin
-        burst_held_words  <= channel_context[6:1];
-        burst_held_err    <= channel_context[7];
-        burst_tagged      <= channel_context[8];
-        burst_type_seen   <= channel_context[9];
-        burst_length_seen <= channel_context[10];
-        burst_length      <= channel_context[26:11];
-        burst_udp_length  <= channel_context[42:27];
-        burst_time        <= channel_context[127:64];
-        burst_field       <= channel_context[191:128];
+        burst_held_words   <= channel_context[6:1];
+        burst_held_err     <= channel_context[7];
+        burst_tagged       <= channel_context[8];
+        burst_type_seen    <= channel_context[9];
+        burst_length_seen  <= channel_context[10];
+        burst_applies      <= channel_context[11];
+        burst_field_need   <= channel_context[18:12];
+        burst_trailer_need <= channel_context[27:19];
+        burst_trailer_pos  <= channel_context[36:28];
+        burst_udp_length   <= channel_context[52:37];
+        burst_time         <= channel_context[127:64];
+        burst_field        <= channel_context[191:128];
     end
 end
-
-always @(posedge clk) begin
-    burst_trailer <= {1'b0, burst_length} + (burst_tagged ? 17'd67 : 17'd63);
-    burst_room    <= {1'b0, burst_length} + 17'd10;
-end
-
-// A first part waits in S3 while the burst ahead has no record, so the
-// findings and context of that burst stay in place.
-assign s3_block = known & ~decided;
 
 // ----------------------------------------------------------------------------
 // Pair completion
 // ----------------------------------------------------------------------------
 
-// The second burst's words 0 to 2 are packet words held_words onward. Only
-// a held burst of 8 to 10 words leaves part of the header or the field to
-// this burst. The decision is registered, and the record follows a cycle
-// later.
-wire [63:0] view_lane_0     = view_lanes[63:0];
-wire [63:0] view_lane_1     = view_lanes[127:64];
-wire [63:0] view_lane_2     = view_lanes[191:128];
-wire [5:0]  pair_base       = burst_held_words;
-wire        pair_tagged     = burst_tagged;
-wire [10:0] pair_bytes      = {2'd0, pair_base, 3'd0} + {1'd0, view_bytes};
-wire        pair_type_seen  = burst_type_seen | view_lane[0];
-wire        pair_type_pass  = burst_type_seen | view_type;
-wire        pair_len_seen   = burst_length_seen | view_lane[0];
-wire [15:0] pair_length     = burst_length_seen ? burst_length  :
-                              pair_tagged       ? view_lane_0[31:16] : view_lane_0[63:48];
-wire [16:0] pair_trailer    = burst_length_seen ? burst_trailer  :
-                              pair_tagged       ? view_trailer_t : view_trailer_u;
-wire [16:0] pair_room       = burst_length_seen ? burst_room     :
-                              pair_tagged       ? view_room_t    : view_room_u;
-wire        pair_applies    = ~pair_length[0] & ({1'b0, burst_udp_length} >= pair_room);
-wire [10:0] pair_field_end  = pair_tagged ? 11'd81 : 11'd77;
-wire        pair_field_in   = pair_bytes > pair_field_end;
-wire        pair_trailer_in = pair_applies & (pair_trailer <= 17'd255) &
-                              (pair_trailer < {6'd0, pair_bytes});
-wire        pair_finished   = view_ended | (view_end >= 7'd32);
+// The pair's findings are formed every cycle from the held burst's context
+// and the merged set of the second burst, which takes in the part in S2
+// before it enters S3. While the first part is in S3 the context comes from
+// the read data, and its registered copy serves after that, so the record
+// can follow one cycle after the first part leaves S3. The second burst's
+// words 0 to 2 are packet words held_words onward.
+wire         context_live   = s3_valid & s3_first;
+wire [5:0]   pair_base      = context_live ? channel_context[6:1]   : burst_held_words;
+wire         pair_tagged    = context_live ? channel_context[8]     : burst_tagged;
+wire         pair_type_held = context_live ? channel_context[9]     : burst_type_seen;
+wire         pair_len_held  = context_live ? channel_context[10]    : burst_length_seen;
+wire         pair_held_app  = context_live ? channel_context[11]    : burst_applies;
+wire [6:0]   pair_field_need   = context_live ? channel_context[18:12] : burst_field_need;
+wire [8:0]   pair_trailer_need = context_live ? channel_context[27:19] : burst_trailer_need;
+wire [8:0]   pair_held_pos     = context_live ? channel_context[36:28] : burst_trailer_pos;
+wire [15:0]  pair_udp_length   = context_live ? channel_context[52:37] : burst_udp_length;
+wire [63:0]  pair_held_field   = context_live ? channel_context[191:128] : burst_field;
 
-reg  [63:0] pair_field;
+// The set of this burst: the merged set, less a part in S2 that starts the
+// next burst. A burst shorter than the framer allows can be one part, and
+// the next burst's first part can then stand in S2 behind it.
+wire [2:0]   pair_lane      = seen_lane | p2_follow;
+wire         pair_ended     = seen_ended | (continues & s2_last);
+wire [6:0]   pair_end       = continues ? p2_end   : seen_end;
+wire [9:0]   pair_bytes     = continues ? p2_bytes : seen_bytes;
+wire         pair_lane_type = p2_follow[0] ? p2_lane_type      : seen_lane_type;
+wire [16:0]  pair_trailer_u = p2_follow[0] ? p2_trailer_u      : seen_trailer_u;
+wire [16:0]  pair_trailer_t = p2_follow[0] ? p2_trailer_t      : seen_trailer_t;
+wire [16:0]  pair_room_u    = p2_follow[0] ? p2_room_u         : seen_room_u;
+wire [16:0]  pair_room_t    = p2_follow[0] ? p2_room_t         : seen_room_t;
+wire [63:0]  pair_lane_0    = p2_follow[0] ? p2_lanes[63:0]    : seen_lanes[63:0];
+wire [63:0]  pair_lane_1    = p2_follow[1] ? p2_lanes[127:64]  : seen_lanes[127:64];
+wire [63:0]  pair_lane_2    = p2_follow[2] ? p2_lanes[191:128] : seen_lanes[191:128];
+
+// A held burst without messageLength has exactly 8 words, so this burst's
+// word 0 carries it and the trailer is compared against 64 bytes ahead.
+wire [9:0]   lane_bytes        = pair_bytes + 10'd64;
+wire         lane_applies_u    = ~pair_lane_0[48] & ({1'b0, pair_udp_length} >= pair_room_u);
+wire         lane_applies_t    = ~pair_lane_0[16] & ({1'b0, pair_udp_length} >= pair_room_t);
+wire         lane_in_u         = pair_trailer_u < {7'd0, lane_bytes};
+wire         lane_in_t         = pair_trailer_t < {7'd0, lane_bytes};
+wire [8:0]   lane_pos_u        = pair_trailer_u[8:0] - 9'd1;
+wire [8:0]   lane_pos_t        = pair_trailer_t[8:0] - 9'd1;
+
+wire         pair_type_seen  = pair_type_held | pair_lane[0];
+wire         pair_type_pass  = pair_type_held | pair_lane_type;
+wire         pair_len_seen   = pair_len_held  | pair_lane[0];
+wire         pair_field_in   = {3'd0, pair_field_need} <= pair_bytes;
+wire         pair_applies    = pair_len_held ? pair_held_app :
+                               pair_tagged   ? lane_applies_t : lane_applies_u;
+wire         pair_trailer_in = pair_len_held ? (pair_held_app & ({1'b0, pair_trailer_need} <= pair_bytes)) :
+                               pair_tagged   ? (lane_applies_t & lane_in_t) : (lane_applies_u & lane_in_u);
+wire [8:0]   pair_trailer    = pair_len_held ? pair_held_pos :
+                               pair_tagged   ? lane_pos_t    : lane_pos_u;
+wire         pair_finished   = pair_ended | (pair_end >= 7'd32);
+
+reg  [63:0]  pair_field;
 
 always @* begin
     if (pair_tagged) begin
-        pair_field[63:16] = (pair_base <= 6'd8)  ? view_lane_1[47:0]  :
-                            (pair_base == 6'd9)  ? view_lane_0[47:0]  : burst_field[63:16];
-        pair_field[15:0]  = (pair_base <= 6'd8)  ? view_lane_2[63:48] :
-                            (pair_base == 6'd9)  ? view_lane_1[63:48] :
-                            (pair_base == 6'd10) ? view_lane_0[63:48] : burst_field[15:0];
+        pair_field[63:16] = (pair_base <= 6'd8)  ? pair_lane_1[47:0]  :
+                            (pair_base == 6'd9)  ? pair_lane_0[47:0]  : pair_held_field[63:16];
+        pair_field[15:0]  = (pair_base <= 6'd8)  ? pair_lane_2[63:48] :
+                            (pair_base == 6'd9)  ? pair_lane_1[63:48] :
+                            (pair_base == 6'd10) ? pair_lane_0[63:48] : pair_held_field[15:0];
     end else begin
-        pair_field[63:48] = (pair_base <= 6'd8)  ? view_lane_0[15:0]  : burst_field[63:48];
-        pair_field[47:0]  = (pair_base <= 6'd8)  ? view_lane_1[63:16] :
-                            (pair_base == 6'd9)  ? view_lane_0[63:16] : burst_field[47:0];
+        pair_field[63:48] = (pair_base <= 6'd8)  ? pair_lane_0[15:0]  : pair_held_field[63:48];
+        pair_field[47:0]  = (pair_base <= 6'd8)  ? pair_lane_1[63:16] :
+                            (pair_base == 6'd9)  ? pair_lane_0[63:16] : pair_held_field[47:0];
     end
 end
 
 wire pair_pass  = pair_type_seen & pair_type_pass;
-wire pair_ready = pair_pass & pair_field_in & pair_len_seen &
-                  (~pair_applies | pair_trailer_in | (pair_trailer > 17'd255));
-wire pair_done  = known_late & (~cfg_edit | (pair_type_seen & ~pair_type_pass) | pair_ready | pair_finished);
+wire pair_ready = pair_pass & pair_field_in & pair_len_seen & (~pair_applies | pair_trailer_in);
 wire pair_edit  = cfg_edit & pair_pass & pair_field_in & pair_len_seen;
 
 reg          pair_q_done;
@@ -695,7 +719,7 @@ always @(posedge clk) begin
     if (rst)
         pair_q_done <= 1'b0;
     else
-        pair_q_done <= pair_done & ~open_burst;
+        pair_q_done <= ~cfg_edit | (pair_type_seen & ~pair_type_pass) | pair_ready | pair_finished;
 end
 
 always @(posedge clk) begin
@@ -704,7 +728,7 @@ always @(posedge clk) begin
     pair_q_fix         <= pair_edit & pair_trailer_in;
     pair_q_miss        <= pair_edit & pair_applies & ~pair_trailer_in;
     pair_q_field       <= pair_field;
-    pair_q_trailer_pos <= pair_trailer[8:0] - 9'd1;
+    pair_q_trailer_pos <= pair_trailer;
 end
 
 // ----------------------------------------------------------------------------
@@ -720,7 +744,8 @@ wire decision_miss    = decision[82];
 wire decision_cksum   = decision[81];
 wire decision_tagged  = decision[80];
 
-wire record_ready = burst_sop ? decision_done : (~burst_pending | pair_q_done);
+// The copy of burst_sop keeps the record's wide selects off the fire path
+wire record_ready = burst_sop_copy ? decision_done : (~burst_pending | pair_q_done);
 wire record_edit  = burst_sop ? decision_edit : (burst_pending & pair_q_edit);
 wire record_cut   = burst_sop ? decision_cut  : (burst_pending & pair_q_cut);
 wire record_miss  = burst_sop ? decision_miss : (burst_pending & pair_q_miss);
@@ -737,7 +762,7 @@ wire [RECORD_BITS-1:0] record = {
     burst_held_err,                                   // 159     held_err
     record_edit,                                      // 158     edit
     burst_sop ? 6'd0 : burst_held_words,              // 157:152 base_word
-    burst_sop ? decision[79:73] : (pair_tagged ? 7'd74 : 7'd70), // 151:145 field_pos
+    burst_sop ? decision[79:73] : (burst_tagged ? 7'd74 : 7'd70), // 151:145 field_pos
     burst_sop ? decision[72:9] : pair_q_field,        // 144:81  old_field
     burst_sop ? view_time : burst_time,               // 80:17   t_arr
     burst_sop & decision_cksum,                       // 16      cksum
@@ -794,15 +819,21 @@ end
 
 // The head record is held in its own register, so the launch stage reads
 // it straight from flip-flops. A record written to the new head position in
-// this cycle is taken directly.
-wire [2:0]             head_next = queue_head + {2'd0, pop};
+// this cycle is taken directly. Both candidate entries are read from the
+// pointers alone, and pop and fire select last, because both arrive late.
+wire [2:0]             head_after  = queue_head + 3'd1;
+wire [RECORD_BITS-1:0] head_stay   = queue[RECORD_BITS * queue_head +: RECORD_BITS];
+wire [RECORD_BITS-1:0] head_move   = queue[RECORD_BITS * head_after +: RECORD_BITS];
+wire                   tail_stay   = (queue_tail == queue_head);
+wire                   tail_move   = (queue_tail == head_after);
+wire                   take_record = fire & (pop ? tail_move : tail_stay);
 reg  [RECORD_BITS-1:0] head;
 
 always @(posedge clk) begin
-    if (fire && (queue_tail == head_next))
+    if (take_record)
         head <= record;
     else
-        head <= queue[RECORD_BITS * head_next +: RECORD_BITS];
+        head <= pop ? head_move : head_stay;
 end
 
 assign rec_valid       = queue_count != 4'd0;
@@ -854,9 +885,12 @@ end
 assign write_data = {
     past_held_field,            // field
     past_time,                  // time
-    21'd0,                      // state 63:43
+    11'd0,                      // state 63:53
     past_udp_length,            // udp_length
-    past_length,                // msg_length
+    past_trailer_pos,           // trailer_pos
+    past_trailer_need,          // trailer_need
+    past_field_need,            // field_need
+    past_applies,               // applies
     past_lane[0],               // length_seen
     past_type_seen,             // type_seen
     past_tag_1,                 // tagged

@@ -14,7 +14,6 @@ module tsu_rx (
     input      [63:0]  time_q0,
 
     input              s5_ready,
-    input              s3_block,
 
     output reg [511:0] s1_data,
     output reg [15:0]  s1_role,
@@ -171,12 +170,11 @@ wire s3_free;
 wire s4_free;
 
 // A part with no role carries only words for the CRC24 check and ends at S4.
-// A first part waits in S3 while the burst ahead has no record, and in S2
-// while another first part is in S3.
+// A first part waits in S2 while another first part is in S3.
 assign s4_keep    = |s4_role;
 assign s4_advance = s4_valid & (~s4_keep | s5_ready);
 assign s4_free    = ~s4_valid | s4_advance;
-assign s3_advance = s3_valid & s4_free & ~(s3_first & s3_block);
+assign s3_advance = s3_valid & s4_free;
 assign s3_free    = ~s3_valid | s3_advance;
 assign s2_advance = s2_valid & s3_free & ~(s2_first & s3_valid & s3_first);
 assign s2_free    = ~s2_valid | s2_advance;

@@ -1,0 +1,51 @@
+# ============================================================================
+# tsu.toml : sign-off configuration of revision A
+# ============================================================================
+
+include = "signoff/tsu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/tsu/synth.v"
+def   = "build/tsu/6_final.def"
+gds   = "build/tsu/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tsu_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "outside reset pins, asserted asynchronously, released through tsu_reset_sync"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
