@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : floorplan, power grid, scan and placement stages
+# flow.mk : layout stages from floorplan to detailed route
 # ============================================================================
 
 RESULTS_DIR ?= $(BUILD)
@@ -21,18 +21,26 @@ SC_LEF          := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-# Slow corner only until the tree is built. RVT is read for the clock gate
-# cells alone, and the macro view comes last because it is in ns.
+# Slow corner only until the tree is built, then the fast corner for hold
+# and the typical one for clock slew. RVT is read for the clock gate cells
+# alone. The macro view is typical only, read in every corner, and it comes
+# last because it is in ns.
 LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
 LAYOUT_VT := LVT SLVT
-LIB_FILES := $(foreach vt,$(LAYOUT_VT), \
-                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-             $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-             $(LIB_DIR)/fakeregfile_128x64.lib
+
+corner_libs = $(foreach vt,$(LAYOUT_VT), \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
+              $(LIB_DIR)/fakeregfile_128x64.lib
+
+LIB_FILES         := $(call corner_libs,SS)
+SLOW_LIB_FILES    := $(LIB_FILES)
+FAST_LIB_FILES    := $(call corner_libs,FF)
+TYPICAL_LIB_FILES := $(call corner_libs,TT)
 
 DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* \
                   *xp*_ASAP7_75t_* *_ASAP7_75t_R SDFL*_ASAP7_75t_*
@@ -100,14 +108,61 @@ SPARE_ANCHORS    := hold   u_back.u_hold.held_flag* \
                     launch u_back.u_launch.release* \
                     regs   u_regs.*
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+MACRO_MASTER      := fakeregfile_128x64
+MACRO_CLOCK_PINS  := rclk wclk
+MACRO_CLOCK       := clk
+
+# Macro clock pins go onto leaves fed at most this much ahead of the median
+# leaf (ps)
+MACRO_LEAF_WINDOW := 15
+
+CTS_WIRE_LAYER    := M5
+CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
+CTS_BUFFERS       := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Skew bound below the 35 ps (5% of the period) allowed at the port
+# registers, and slew aimed at from the slow corner to stay within the 60 ps
+# allowed at the typical one (ps)
+CTS_MAX_SKEW      := 30
+CTS_MAX_SLEW      := 50
+CLOCK_SLEW_LIMIT  := 60
+
+HOLD_MARGIN       := 5
+HOLD_DELAY_CELLS  := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+MIN_CLOCK_LAYER         := M4
+
+# Share of each layer's tracks held back from global routing. M6 is the
+# only horizontal layer over the macros, where the west strip's buses cross
+# the context column and the macro straps' via stacks already take about 40%
+# of its tracks. It carries no cell pins, so none of it is held back.
+ROUTE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0.25
+
+# Each gap takes a filler of its neighbours' threshold voltage
+FILL_CELLS              := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+                           FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
 export RESULTS_DIR REPORTS_DIR LOG_DIR NETLIST SDC_FILE
 export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DONT_USE_CELLS
+export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN WEST_STRIP LANE_PITCH CONTEXT_X MACRO_HALO
 export CHANNEL_DENSITY PLACE_SITE TAP_CELL_NAME TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUS_SPAN NORTH_SPAN SOUTH_SPAN
 export PDN_RAIL_WIDTH PDN_M9_WIDTH PDN_M9_PER_LANE PDN_M9_SPACING PDN_M9_CHANNEL_OFFSET
 export PDN_M8_WIDTH PDN_M8_ROWS PDN_M5_WIDTH PDN_M5_PITCH
 export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY SPARE_ANCHORS
+export MACRO_MASTER MACRO_CLOCK_PINS MACRO_CLOCK MACRO_LEAF_WINDOW
+export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_SLEW_LIMIT
+export HOLD_MARGIN HOLD_DELAY_CELLS MIN_CLOCK_LAYER ROUTE_LAYER_ADJUSTMENTS FILL_CELLS
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -115,7 +170,7 @@ export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY SPARE_ANCHORS
 
 FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-.PHONY: floorplan place layout-picture check-floorplan
+.PHONY: floorplan place cts groute route layout-picture check-floorplan
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
@@ -131,6 +186,29 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/s
 	$(PNR) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/3_place.log; exit 1; }
 	cat $(REPORTS_DIR)/3_place_summary.txt
+
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/clock_reports.tcl flow/reports.tcl
+	$(PNR) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/4_cts.log; exit 1; }
+	cat $(REPORTS_DIR)/4_cts_summary.txt $(REPORTS_DIR)/4_cts_clock.txt
+
+groute: $(RESULTS_DIR)/5_groute.odb
+
+$(RESULTS_DIR)/5_groute.odb: $(RESULTS_DIR)/4_cts.odb flow/groute.tcl flow/clock_reports.tcl flow/reports.tcl
+	$(PNR) flow/groute.tcl > $(LOG_DIR)/5_groute.log 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/5_groute.log; exit 1; }
+	cat $(REPORTS_DIR)/5_groute_summary.txt $(REPORTS_DIR)/5_groute_clock.txt
+
+# A route with violations keeps its DEF and reports for inspection, but not
+# its database, so that the stage runs again
+route: $(RESULTS_DIR)/6_route.odb
+
+$(RESULTS_DIR)/6_route.odb: $(RESULTS_DIR)/5_groute.odb flow/route.tcl flow/clock_reports.tcl flow/reports.tcl
+	$(PNR) flow/route.tcl > $(LOG_DIR)/6_route.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(LOG_DIR)/6_route.log; exit 1; }
+	cat $(REPORTS_DIR)/6_route_summary.txt $(REPORTS_DIR)/6_route_clock.txt
 
 # ----------------------------------------------------------------------------
 # Checks and picture

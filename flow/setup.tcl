@@ -6,8 +6,19 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+
+# Stages behind the clock tree time several corners, the others the slow one
+if {[info exists stage_corners]} {
+    define_corners {*}$stage_corners
+    foreach corner $stage_corners {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -49,6 +60,7 @@ proc dbu {value} {
 }
 
 proc write_stage {name} {
-    write_db  $::env(RESULTS_DIR)/$name.odb
-    write_def $::env(RESULTS_DIR)/$name.def
+    write_db      $::env(RESULTS_DIR)/$name.odb
+    write_def     $::env(RESULTS_DIR)/$name.def
+    write_verilog $::env(RESULTS_DIR)/$name.v
 }

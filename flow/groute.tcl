@@ -1,0 +1,84 @@
+# ============================================================================
+# groute.tcl : global routing, congestion and timing on routed wires
+# ============================================================================
+
+# Port delays count from the mean register arrival behind the tree
+set ::clock_tree_built 1
+set stage_input   $::env(RESULTS_DIR)/4_cts.odb
+set stage_corners {slow fast typical}
+source flow/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Congestion is accepted here so that the report can be read, and the
+# stage is saved only when no overflow is left. The router writes the report
+# only where congestion remains, so an old one is removed first.
+set congestion_report $::env(REPORTS_DIR)/5_groute_congestion.rpt
+file delete $congestion_report
+global_route -allow_congestion -verbose -congestion_report_file $congestion_report
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# The port delays are read again to follow the routed clock wires
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+
+set before_repair [llength [$block getInsts]]
+repair_design
+repair_timing -setup
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
+set added_cells [expr {[llength [$block getInsts]] - $before_repair}]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+check_placement
+
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+source flow/reports.tcl
+source flow/clock_reports.tcl
+report_stage 5_groute
+report_clock_stage 5_groute
+
+# The congestion report lists one entry for each gcell edge over capacity
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set overflow_edges [regexp -all {violation type} [read $report]]
+    close $report
+}
+
+set summary [open $::env(REPORTS_DIR)/5_groute_clock.txt a]
+puts $summary [format "%-24s %d" cells_added $added_cells]
+puts $summary [format "%-24s %d" overflow_edges $overflow_edges]
+close $summary
+
+if {$overflow_edges > 0} {
+    error "global route leaves $overflow_edges gcell edges over capacity, see $congestion_report"
+}
+
+write_stage 5_groute
