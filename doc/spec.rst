@@ -247,11 +247,11 @@ the launch stage on a valid and ready handshake (``part_valid``,
 
 For every burst the front writes one record into a queue of eight entries,
 in burst order, once all of the burst's edit and hold inputs are known. The
-launch stage copies the head record into a register of its own when that
-register is empty or the previous burst's last part leaves S7, and pops the
-queue then, so that no S7 decision depends on the queue's outputs in the same
-cycle. A first part waits until the copy holds its record, which costs one
-cycle where the record reaches the head after the part.
+launch stage keeps the current record in a register of its own, loaded from
+the head when the previous burst's last part leaves S7. While that register is
+empty the head itself serves as the current record, so a record that reaches
+the head after its first part costs no cycle. A first part waits until its
+record is current.
 
 +-------------------+-------+--------------------------------------------------+
 | Field             | Width | Meaning                                          |
@@ -501,15 +501,19 @@ granted cycle.
 8.3 Release
 -----------
 
-When the first part of a burst with ``pair`` reaches S7 and its channel's
-held flag is set, the release runs first. It reads the entry row by row and
+When the current record is a pair's, its channel's held flag is set, and the
+burst's first part stands in S7, or in S6 with S7 empty, the release runs
+first. The current record can only be the pair's once every earlier burst's
+last part has left S7, so the held burst is wholly written and no output
+burst is open. Hold rows are read whenever a release is due, granted or not,
+which keeps the grant off the macro read enables. It reads the entry row by row and
 presents, in consecutive granted cycles, an open word (channel, SOP) at
 position 0, the held burst's words at positions (j + 1) mod 8, and a close
 word (EOP_Format 0000, error flag ``held_err``) after the last word. The row
 for cycle k is read in cycle k at S7 and merged at S8. Lane 7 of each row is
 kept in a register for the next cycle's position 0. A release of n words
 takes floor((n + 1) / 8) + 1 cycles: two for 8 to 14 words, five for 32. A
-row is read only in a granted release cycle, and lane 7 is kept across cycles
+release advances only in granted cycles, and lane 7 is kept across cycles
 without a grant. Every length from 8 to 32 words can be held, because a
 trailer beyond byte 255 counts as beyond the burst.
 

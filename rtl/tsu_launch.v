@@ -231,10 +231,13 @@ end
 // Burst record
 // ----------------------------------------------------------------------------
 
-// The head of the record queue is copied into a local register, loaded when
-// the previous burst's last part leaves, so every S7 decision starts from
-// flops. A first part waits until its record is loaded.
+// The head of the record queue is copied into a local register when the
+// previous burst's last part leaves. While the copy is empty the head itself
+// is the current record, so a record that reaches the head is used in that
+// cycle. record_select repeats record_loaded for the wide field selects,
+// which keeps their fanout off part_ready and rec_pop.
 reg          record_loaded;
+reg          record_select;
 reg          record_hold;
 reg          record_pair;
 reg  [5:0]   record_held_words;
@@ -254,18 +257,25 @@ reg          record_released;
 
 wire         burst_done;
 wire         record_free;
+wire         head_done;
 wire [6:0]   head_rows;
 wire [6:0]   head_end;
 
 assign rec_pop   = rec_valid & record_free;
+assign head_done = ~record_loaded & burst_done;
 assign head_rows = {1'b0, rec_held_words} + 7'd7;
 assign head_end  = {1'b0, rec_held_words} + 7'd1;
 
+// A burst that ends in the cycle it takes the head leaves the copy empty.
 always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
         record_loaded <= 1'b0;
-    else if (record_free)
-        record_loaded <= rec_valid;
+        record_select <= 1'b0;
+    end
+    else if (record_free) begin
+        record_loaded <= rec_valid & ~head_done;
+        record_select <= rec_valid & ~head_done;
+    end
 end
 
 always @(posedge clk) begin
@@ -297,6 +307,39 @@ always @(posedge clk) begin
     end
 end
 
+// Current record
+wire         current_valid;
+wire         current_hold;
+wire         current_pair;
+wire [5:0]   current_held_words;
+wire [3:0]   current_end;
+wire         current_held_err;
+wire         current_edit;
+wire [5:0]   current_base_word;
+wire [6:0]   current_field_pos;
+wire [63:0]  current_old_field;
+wire [63:0]  current_t_arr;
+wire         current_cksum;
+wire [5:0]   current_cksum_pos;
+wire         current_trailer;
+wire [8:0]   current_trailer_pos;
+
+assign current_valid       = record_loaded | rec_valid;
+assign current_hold        = record_loaded ? record_hold        : rec_hold;
+assign current_pair        = record_loaded ? record_pair        : rec_pair;
+assign current_held_words  = record_select ? record_held_words  : rec_held_words;
+assign current_end         = record_select ? record_end         : head_end[6:3];
+assign current_held_err    = record_select ? record_held_err    : rec_held_err;
+assign current_edit        = record_select ? record_edit        : rec_edit;
+assign current_base_word   = record_select ? record_base_word   : rec_base_word;
+assign current_field_pos   = record_select ? record_field_pos   : rec_field_pos;
+assign current_old_field   = record_select ? record_old_field   : rec_old_field;
+assign current_t_arr       = record_select ? record_t_arr       : rec_t_arr;
+assign current_cksum       = record_select ? record_cksum       : rec_cksum;
+assign current_cksum_pos   = record_select ? record_cksum_pos   : rec_cksum_pos;
+assign current_trailer     = record_select ? record_trailer     : rec_trailer;
+assign current_trailer_pos = record_select ? record_trailer_pos : rec_trailer_pos;
+
 // A pair with base word 0 starts a new packet, so its release belongs to
 // the packet that was cut short. A pair whose release was skipped has lost
 // its held burst, and its burst leaves unedited unless it starts a packet.
@@ -304,9 +347,9 @@ wire         record_new_packet;
 wire         release_edit;
 wire         burst_edit;
 
-assign record_new_packet = (record_base_word == 6'd0);
-assign release_edit      = record_edit & ~record_new_packet;
-assign burst_edit        = record_edit & (~record_pair | record_new_packet | record_released);
+assign record_new_packet = (current_base_word == 6'd0);
+assign release_edit      = current_edit & ~record_new_packet;
+assign burst_edit        = current_edit & (~current_pair | record_new_packet | record_released);
 
 // ----------------------------------------------------------------------------
 // Release sequencer
@@ -320,8 +363,9 @@ integer     release_position;
 wire        release_last;
 wire        release_row;
 
-assign release_last = ({1'b0, release_cycle} >= record_end);
-assign release_row  = ({1'b0, release_cycle} < record_rows);
+// From the second release cycle on, the record is always in the copy.
+assign release_last = ({1'b0, release_cycle} >= current_end);
+assign release_row  = (release_cycle == 3'd0) | ({1'b0, release_cycle} < record_rows);
 
 // Release roles by slot 8c + p
 always @* begin
@@ -331,9 +375,9 @@ always @* begin
         release_slot = {release_cycle, 3'd0} + release_position[5:0];
         if (release_slot == 6'd0)
             release_role[2*release_position +: 2] = ROLE_OPEN;
-        else if (release_slot <= record_held_words)
+        else if (release_slot <= current_held_words)
             release_role[2*release_position +: 2] = ROLE_DATA;
-        else if (release_slot == record_held_words + 6'd1)
+        else if (release_slot == current_held_words + 6'd1)
             release_role[2*release_position +: 2] = ROLE_CLOSE;
         else
             release_role[2*release_position +: 2] = ROLE_EMPTY;
@@ -353,6 +397,11 @@ always @(posedge clk) begin
         granted <= ready_pin;
 end
 
+wire         s7_open;
+wire         release_due;
+wire         release_wait;
+wire         release_early;
+wire         release_select;
 wire         release_busy;
 wire         release_launch;
 wire         part_action;
@@ -362,36 +411,57 @@ wire         part_launch;
 wire         s7_leave;
 wire         launch;
 
+// Once the current record is a pair's, every earlier burst has left S7, so
+// the held burst is wholly written and no launched burst is open. The
+// release then starts as soon as the pair's first part stands in S7, or in
+// S6 with S7 empty, where it takes slots that would stay empty. The first
+// part carries the channel, which the record lacks.
+assign s7_open        = s7_valid & s7_present;
+assign release_due    = current_valid & current_pair & ~record_released;
+assign release_wait   = release_due & s7_valid & s7_first & s7_flag;
+assign release_early  = release_due & ~s7_open & part_valid & part_first & arrive_flag;
+assign release_select = release_due & (~s7_open | (s7_first & s7_flag));
+assign release_busy   = release_wait | release_early;
+assign release_launch = release_busy & granted;
+
 // A part with nothing to present is dropped without its record, so that it
 // can never wait for one.
-assign release_busy   = s7_valid & s7_first & record_loaded & record_pair & s7_flag;
-assign release_launch = release_busy & granted;
-assign part_action    = s7_valid & s7_present & record_loaded & ~release_busy;
-assign hold_now       = part_action & record_hold;
+assign part_action    = s7_open & current_valid & ~release_wait;
+assign hold_now       = part_action & current_hold;
 assign drop_now       = s7_valid & ~s7_present;
-assign part_launch    = part_action & ~record_hold & granted;
+assign part_launch    = part_action & ~current_hold & granted;
 assign s7_leave       = hold_now | drop_now | part_launch;
 assign part_ready     = ~s7_valid | s7_leave;
 assign launch         = release_launch | part_launch;
 assign burst_done     = s7_leave & s7_last;
-assign record_free    = ~record_loaded | burst_done;
+
+// The copy's own leave condition, equal to s7_leave while the copy is
+// loaded, keeps the queue head off rec_pop.
+wire         copy_wait;
+wire         copy_leave;
+
+assign copy_wait      = record_pair & ~record_released & s7_first & s7_flag;
+assign copy_leave     = drop_now | (s7_open & ~copy_wait & (record_hold | granted));
+assign record_free    = ~record_loaded | (copy_leave & s7_last);
 
 always @(posedge clk) begin
     if (rst)
         record_released <= 1'b0;
-    else if (rec_pop)
+    else if (record_free)
         record_released <= 1'b0;
     else if (flag_clear)
         record_released <= 1'b1;
 end
 
+// A release takes two cycles or more, so the flag lookup of a start from S6
+// only moves the sequencer to its second cycle and never ends a release.
 always @(posedge clk) begin
     if (rst)
         release_cycle <= 3'd0;
-    else if (release_launch & release_last)
-        release_cycle <= 3'd0;
-    else if (release_launch)
-        release_cycle <= release_cycle + 3'd1;
+    else if (release_wait & granted)
+        release_cycle <= release_last ? 3'd0 : release_cycle + 3'd1;
+    else if (release_early & granted)
+        release_cycle <= 3'd1;
 end
 
 always @(posedge clk) begin
@@ -407,15 +477,19 @@ end
 // Hold buffer requests
 // ----------------------------------------------------------------------------
 
+// Rows are read whenever a release is due, granted or not, which keeps the
+// grant and the flag lookup off the macro read enables. A row read again or
+// read without a launch is never used. The entry is S6's channel while S7
+// holds nothing to present, for a release that starts from S6.
 assign hold_write   = hold_now;
-assign hold_channel = s7_channel;
+assign hold_channel = s7_open ? s7_channel : part_channel;
 assign hold_data    = s7_data;
 assign hold_rotate  = s7_rotate;
 assign hold_lanes   = s7_lanes;
-assign hold_read    = release_launch & release_row;
+assign hold_read    = release_due & release_row;
 assign hold_bank    = release_cycle[1:0];
 assign flag_set     = hold_now & s7_first;
-assign flag_clear   = release_launch & release_last;
+assign flag_clear   = release_wait & granted & release_last;
 assign flag_current = s7_flag;
 
 // ----------------------------------------------------------------------------
@@ -428,7 +502,7 @@ wire [5:0]   part_packet_word;
 wire         part_departs;
 wire         release_departs;
 
-assign part_packet_word = record_base_word + s7_word;
+assign part_packet_word = current_base_word + s7_word;
 assign part_offset      = {2'd0, part_packet_word} - {5'd0, s7_first_position};
 assign release_offset   = {2'd0, release_cycle, 3'd0} - 8'd1;
 assign part_departs     = burst_edit & s7_data_present & (part_packet_word == 6'd0);
@@ -444,11 +518,11 @@ wire [63:0]  early_majority;
 wire [63:0]  early_carry;
 wire [31:0]  fold_rows;
 
-assign t_arr_negated  = ~record_t_arr;
-assign early_sum      = record_old_field ^ t_arr_negated ^ cfg_cal;
-assign early_majority = (record_old_field & t_arr_negated) | (record_old_field & cfg_cal) | (t_arr_negated & cfg_cal);
+assign t_arr_negated  = ~current_t_arr;
+assign early_sum      = current_old_field ^ t_arr_negated ^ cfg_cal;
+assign early_majority = (current_old_field & t_arr_negated) | (current_old_field & cfg_cal) | (t_arr_negated & cfg_cal);
 assign early_carry    = {early_majority[62:0], 1'b1};
-assign fold_rows      = ones_rows(record_old_field);
+assign fold_rows      = ones_rows(current_old_field);
 
 reg          s8_valid;
 reg          s8_release;
@@ -478,22 +552,24 @@ always @(posedge clk) begin
         s8_valid <= launch;
 end
 
+// The selects use release_select, which leaves out the grant and the flag
+// lookup. It differs from a launched release only in cycles with no launch.
 always @(posedge clk) begin
-    s8_release     <= release_busy;
+    s8_release     <= release_select;
     s8_data        <= s7_data;
-    s8_role        <= release_busy ? release_role     : s7_role;
-    s8_channel     <= s7_channel;
-    s8_sop         <= release_busy | s7_sop;
-    s8_eop         <= release_busy ? 4'd0             : s7_eop;
-    s8_err         <= release_busy ? record_held_err  : s7_err;
-    s8_edit        <= release_busy ? release_edit     : burst_edit;
-    s8_offset      <= release_busy ? release_offset   : part_offset;
-    s8_departs     <= release_busy ? release_departs  : part_departs;
-    s8_field_pos   <= record_field_pos;
-    s8_cksum       <= record_cksum;
-    s8_cksum_pos   <= record_cksum_pos;
-    s8_trailer     <= record_trailer;
-    s8_trailer_pos <= record_trailer_pos;
+    s8_role        <= release_select ? release_role     : s7_role;
+    s8_channel     <= hold_channel;
+    s8_sop         <= release_select | s7_sop;
+    s8_eop         <= release_select ? 4'd0             : s7_eop;
+    s8_err         <= release_select ? current_held_err : s7_err;
+    s8_edit        <= release_select ? release_edit     : burst_edit;
+    s8_offset      <= release_select ? release_offset   : part_offset;
+    s8_departs     <= release_select ? release_departs  : part_departs;
+    s8_field_pos   <= current_field_pos;
+    s8_cksum       <= current_cksum;
+    s8_cksum_pos   <= current_cksum_pos;
+    s8_trailer     <= current_trailer;
+    s8_trailer_pos <= current_trailer_pos;
     s8_early_sum   <= early_sum;
     s8_early_carry <= early_carry;
     s8_fold_rows   <= fold_rows;
