@@ -42,15 +42,15 @@ the specification.
 |     |          | fell and unheld latency reached 19 cycles.  | its slots. Cost bounded at 2 to 5 cycles a  |                                 |
 |     |          |                                             | held burst (specification 11).              |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R6  | serious  | A stalled front kept pre-reset segments, or | Gates open in reset, rx_ready from its own  | bench run ``test=reset``;       |
+| R6  | serious  | A stalled front kept pre-reset segments, or | Gates open in reset, rx_ready from its own  | bench run ``test=resets``;       |
 |     |          | stayed unknown at power-up; stale context   | flop, open flags cleared by a core reset    | four-state reset check          |
 |     |          | after a core-only reset.                    | (specification 2.2, 6.3).                   |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R7  | serious  | A CRC24 error found at S4 was lost, and the | The check result travels with the burst and | bench run ``test=crc``          |
+| R7  | serious  | A CRC24 error found at S4 was lost, and the | The check result travels with the burst and | bench run ``test=errors``          |
 |     |          | regenerated CRC24 was valid.                | into the hold buffer's record; the output   |                                 |
 |     |          |                                             | CRC24 is complemented.                      |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R8  | serious  | An hclk reset inside the core's sampling    | Core-domain registers, four-phase crossing, | bench run ``test=reset``        |
+| R8  | serious  | An hclk reset inside the core's sampling    | Core-domain registers, four-phase crossing, | bench run ``test=resets``        |
 |     |          | window wrote 0 to address 0; a core reset   | hold registers without reset, ERROR during  |                                 |
 |     |          | replayed an answered access.                | core reset, no replay (specification 10).   |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
@@ -67,7 +67,7 @@ the specification.
 |     |          | lane through one write path.                | never write in one cycle, and each macro    | ``test=hold``                   |
 |     |          |                                             | has its own enable (specification 7).       |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R13 | moderate | With SLOTS = 1 a single front advance could | Per-stage valid bits; the split at S1 holds | bench run ``test=slots``        |
+| R13 | moderate | With SLOTS = 1 a single front advance could | Per-stage valid bits; the split at S1 holds | bench run ``test=pairs``        |
 |     |          | not hold S0 and S1 while a segment split.   | S0 (specification 4.2).                     |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 | R14 | moderate | The limits' port pattern h* matched hclk    | The limits list the AHB-Lite signals.       | sign-off sdc check              |
@@ -91,7 +91,7 @@ the specification.
 | R19 | moderate | Two 64-byte held bursts meeting in one      | Cannot occur with one burst a part, and     | hold model                      |
 |     |          | segment needed two addresses in one bank.   | each macro has its own enable.              |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R20 | serious  | A release in a mid-burst gap cut a live     | A release runs only ahead of a new burst,   | bench run ``test=crc``          |
+| R20 | serious  | A release in a mid-burst gap cut a live     | A release runs only ahead of a new burst,   | bench run ``test=errors``          |
 |     |          | burst before its CRC24 was checked.         | with no output burst open.                  |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 | R21 | serious  | A framer gap held an unrelated burst's last | Parts of one burst: the finished burst's    | bench runs ``test=gaps``,       |

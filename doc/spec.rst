@@ -663,10 +663,51 @@ handling, parsing and the S1 split.
 12.2 Testbench
 --------------
 
-The self-checking testbench is written from the interface document. Its
-workload run prints ``FIGURE traffic_gbps`` (data words delivered at the east
-port, in Gb/s at the run's period) and ``FIGURE latency_cycles`` (section 3.3
-of the interface).
+The self-checking testbench is written from the interface document. The
+reference model decides from the input stream which packets are event
+messages, where their fields lie, which bursts are held and what the counters
+read. The bench drives the ports only, takes t_arr and t_dep from the time bus
+it drives, and checks at the east port every data word, edit, control word
+and CRC24, the ready latency and the counters. Its ten runs are below.
+
++-----------+------------------------------------------------------------------+
+| Run       | Covers                                                           |
++===========+==================================================================+
+| workload  | 470 Gb/s offered on 24 channels, 64, 594 and 1518-byte frames in |
+|           | 256-byte bursts, 7% event messages, 2% held, tx_ready pauses,    |
+|           | framer gaps; prints ``FIGURE traffic_gbps`` and                  |
+|           | ``FIGURE latency_cycles``                                        |
++-----------+------------------------------------------------------------------+
+| forms     | every form and event type, look-alikes, all control word         |
+|           | positions, carries and borrows, CAL of both signs, EDIT off      |
++-----------+------------------------------------------------------------------+
+| hold      | held first bursts of 8 to 32 words, next burst at every distance,|
+|           | new packet, CRC24 error, not an event, trailer beyond reach,     |
+|           | next burst that never comes                                      |
++-----------+------------------------------------------------------------------+
+| context   | 1 to 4 channels in round robin with 64-byte bursts, all eight    |
+|           | control word phases                                              |
++-----------+------------------------------------------------------------------+
+| gaps      | framer gaps of 0 to 8 cycles at every segment boundary,          |
+|           | tx_ready pauses of 1 to 8 cycles                                 |
++-----------+------------------------------------------------------------------+
+| errors    | single-bit errors in unheld, held and pair bursts and in control |
+|           | words                                                            |
++-----------+------------------------------------------------------------------+
+| pairs     | segments holding two bursts back to back (SLOTS = 1)             |
++-----------+------------------------------------------------------------------+
+| registers | every register, sizes, pipelined and waited transfers, counters  |
++-----------+------------------------------------------------------------------+
+| resets    | each reset alone in mid-traffic and together, at minimum length, |
+|           | from a random state, access in the first cycle after             |
++-----------+------------------------------------------------------------------+
+| crossing  | each reset at minimum length in every cycle of a write and a     |
+|           | read crossing                                                    |
++-----------+------------------------------------------------------------------+
+
+The latency bound is a failure in the bench for every burst that no release
+overtook. Bursts that a release overtook are reported, and the sign-off goal
+on ``latency_cycles`` holds them to the bound.
 
 13 Floorplan and power grid
 ===========================
