@@ -12,7 +12,7 @@ burst waits in a hold buffer of 32 RAM macros and leaves directly ahead of
 that burst. Three RAM macros hold per-channel context. Configuration and
 counters sit behind AHB-Lite.
 
-![Placed layout](doc/layout.png)
+![Layout after the clock tree at d4df1d8: context macros in the west column, hold arrays north and south, segment pins on the west and east edges](doc/layout.png)
 
 The block is one level (`tsu`), so flat timing across a hierarchy does not
 apply. It is **not signed off**: revision A is placed and has a clock tree,
