@@ -290,7 +290,8 @@ the UDP length is at least messageLength + 10. With one's complement sums,
 so the UDP checksum stays valid. The trailer is fixed when it lies in the
 burst that holds the correctionField's last byte, or, for a held burst
 (4.3), in the channel's next burst. Otherwise the message is edited with its
-trailer unchanged and counted in TRAILER_MISSED.
+trailer unchanged and counted in TRAILER_MISSED. A trailer that applies but
+lies beyond the end of the packet is not fixed either, and counts the same way.
 
 4.3 Held bursts
 ---------------

@@ -605,9 +605,11 @@ def event_frame(run, form, vlan, message_type=None, old=None, length=None, **ext
     return ptp_frame(rng, form, vlan, message_type, length, old=old & MASK64, **extra)
 
 
-def held_frame(run, vlan, first, second, third=0, message_type=None, old=None):
+def held_frame(run, vlan, first, second, third=0, message_type=None, old=None, udp_extra=2, odd=False):
     """IPv6 event frame whose first burst is held; the trailer lies in the second burst,
-    or in the third when one is given. Returns the frame and its burst sizes."""
+    or in the third when one is given. With odd set, or udp_extra below 2, the trailer
+    does not apply and only the correctionField can hold the first burst.
+    Returns the frame and its burst sizes."""
     rng = run.rng
     ptp = 62 + (4 if vlan else 0)
     first_end = 8 * first
@@ -625,7 +627,9 @@ def held_frame(run, vlan, first, second, third=0, message_type=None, old=None):
     length = rng.randrange(low, high + 1)
     if length % 2:
         length = length + 1 if length < high else length - 1
-    frame = event_frame(run, "ipv6", vlan, message_type, old, length, size=size)
+    if odd:
+        length -= 1
+    frame = event_frame(run, "ipv6", vlan, message_type, old, length, size=size, udp_extra=udp_extra)
     sizes = [first, second] + ([third] if third else [])
     return frame, sizes
 
@@ -780,6 +784,46 @@ def run_forms():
         run.send(item)
     finish(run)
 
+    # short IPv6 packets, another channel's burst directly behind
+    for index in range(32):
+        vlan = index % 2 == 1
+        ptp = 62 + (4 if vlan else 0)
+        kind = (index // 2) % 4
+        length = 44
+        if kind == 0:
+            cut = ptp - rng.randrange(4)
+        elif kind == 1:
+            cut = ptp + 2 + rng.randrange(8)
+        else:
+            length = rng.choice((44, 54, 120, 160))
+            cut = rng.randrange(ptp + 16, 8 * ((ptp + length) // 8) + 1)
+        frame = event_frame(run, "ipv6", vlan, length=length, cut=cut)
+        place(frame, rng.randrange(CHANNELS), [words_of(frame)])
+        behind = plain_frame(rng, 8 * rng.randrange(8, 20) - rng.randrange(8), "random")
+        run.packet(rng.randrange(CHANNELS), behind, [words_of(behind)])
+    finish(run)
+
+    # tagged IPv4 header at every position, with framer gaps and look-alikes
+    for index in range(48):
+        where = index % 8
+        gap = (0, 1, 3)[(index // 8) % 3]
+        if index % 3 == 1:
+            frame = event_frame(run, "ipv4", True, ip_first=rng.choice((0x46, 0x44, 0x55)))
+        elif index % 3 == 2:
+            frame = event_frame(run, "ipv4", True)
+            frame[16:18] = (ETHER_IPV4 + 1).to_bytes(2, "big")
+        else:
+            frame = event_frame(run, "ipv4", True)
+        item = run.bursts_of(rng.randrange(CHANNELS), frame, [words_of(frame)])[0]
+        run.align(where)
+        run.control(1, item["sop"], item["channel"])
+        for number, word in enumerate(item["values"]):
+            if not run.words and number < 8:
+                run.gap(gap)
+            run.data([word])
+        run.open_code = item["code"]
+    finish(run)
+
     # negative CAL
     run.set_cal(-0x0000000012345678)
     run.sync()
@@ -816,6 +860,11 @@ def run_hold():
     def fresh():
         return free.pop()
 
+    spent = []
+
+    def reuse():
+        return spent.pop(0) if len(spent) > 4 else fresh()
+
     variants = ("behind", "between", "gap", "sop", "crc", "behind", "idle_words")
     count = 0
     for vlan in (False, True):
@@ -849,6 +898,48 @@ def run_hold():
                 run.send(items[1], flips)
                 for item in items[2:]:
                     run.send(item)
+
+    # trailer that does not apply, next burst behind, after a gap or another channel
+    for index in range(144):
+        vlan = index % 2 == 1
+        first = 8 + (index // 2) % 3
+        shape = (index // 6) % 3
+        second, third = (12, 0) if index < 72 else (8, 8)
+        if shape == 0:
+            frame, sizes = held_frame(run, vlan, first, second, third, odd=True)
+        else:
+            frame, sizes = held_frame(run, vlan, first, second, third, udp_extra=shape - 1)
+        channel = reuse()
+        items = run.bursts_of(channel, frame, sizes)
+        run.align(index % 8)
+        run.send(items[0])
+        timing = (index // 18) % 4
+        if timing == 1:
+            run.flush()
+            run.gap(1 + index % 4)
+        elif timing == 2:
+            run.idle(1 + index % 3)
+        elif timing == 3:
+            other = reuse()
+            run.packet(other, plain_frame(rng, 8 * rng.randrange(8, 12), "random"))
+            spent.append(other)
+        for item in items[1:]:
+            run.send(item)
+        spent.append(channel)
+
+    # another channel's burst in the segment that ends a held burst
+    for index in range(16):
+        vlan = index % 2 == 1
+        frame, sizes = held_frame(run, vlan, 8 + index % 3, 10)
+        channel, other = reuse(), reuse()
+        items = run.bursts_of(channel, frame, sizes)
+        run.align(index % 8)
+        run.send(items[0])
+        behind = event_frame(run, "ipv6", not vlan, cut=8 * rng.randrange(8, 11))
+        run.packet(other, behind, [words_of(behind)])
+        for item in items[1:]:
+            run.send(item)
+        spent += [channel, other]
 
     # message that proves not to be an event
     for message_type in (0x8, 0xB, 0x1):
@@ -970,6 +1061,25 @@ def run_context():
             channel = channels[step % group]
             frame = event_frame(run, "ipv6", step % 2 == 1, length=40 + 2 * (step % 9))
             run.packet(channel, frame, [words_of(frame)])
+    finish(run)
+
+    # the same round robin behind gearbox pauses and framer gaps
+    run.tx_mode(TX_RANDOM, 6000, 9)
+    for group in (2, 3, 4, 2):
+        channels = rng.sample(range(CHANNELS), group)
+        pending = {channel: [] for channel in channels}
+        for _ in range(40):
+            for channel in channels:
+                if not pending[channel]:
+                    pending[channel] = mixed_packet(channel, index)
+                    index += 1
+                run.send(pending[channel].pop(0))
+                if rng.random() < 0.2:
+                    run.gap(rng.randrange(1, 6))
+        for channel in channels:
+            while pending[channel]:
+                run.send(pending[channel].pop(0))
+    run.tx_mode(TX_ALWAYS)
     finish(run)
     return run
 

@@ -21,6 +21,8 @@ ETHER_IPV4   = 0x0800
 ETHER_IPV6   = 0x86DD
 UDP_EVENT    = 319
 
+PTP_OFFSET   = {"eth": 14, "ipv4": 42, "ipv6": 62}
+
 COUNTERS = ("SEGMENTS", "BURSTS", "CRC_ERRORS", "EDITED", "HOLDS",
             "DROPPED", "TRAILER_MISSED", "TRUNCATED")
 
@@ -388,6 +390,11 @@ class TsuModel:
                 self.held_count += 1
                 return
 
+        if parse.event is None and burst.ends and parse.form \
+                and len(data) <= PTP_OFFSET[parse.form] + parse.vlan:
+            self._emit(burst)
+            return
+
         if parse.event is None:
             self.unclear.append(f"packet {packet.ident} ends before its messageType")
             self._emit(burst)
@@ -399,9 +406,7 @@ class TsuModel:
             self._emit(burst)
             return
 
-        applies, offset = parse.trailer()
-        if applies and offset + 2 > len(data):
-            self.unclear.append(f"packet {packet.ident} ends before its trailer in its first burst")
+        # a trailer past the packet's end lies in no burst, so it is missed
         self._edit(packet, parse, data, trailer_reach=len(data))
         self._emit(burst)
 
