@@ -112,15 +112,19 @@ set_output_delay {*}$bus -min 0   $ahb_out
 # ----------------------------------------------------------------------------
 
 # The chains carry no data in this mode. Their ports are timed to the
-# chain's clock with no outside delay, so that no endpoint is left open once
-# the chains are stitched.
+# chain's clock with a nominal outside delay of 100 ps, so that no endpoint
+# is left open once the chains are stitched.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay  {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay  {*}$bus  0 [get_ports {scan_in[7]}]
-set_output_delay {*}$bus  0 [get_ports {scan_out[7]}]
+set_input_delay  {*}$core -max 100 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
+set_input_delay  {*}$bus  -max 100 [get_ports {scan_in[7]}]
+set_input_delay  {*}$bus  -min 0   [get_ports {scan_in[7]}]
+set_output_delay {*}$bus  -max 100 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus  -min 0   [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and hclk

@@ -23,6 +23,21 @@ name = "shift"
 sdc  = ["constraints/tsu_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# The limits budget the scan ports in shift mode only. In func mode the
+# chains carry no data and the constraints time them to their chain's clock
+# with a nominal outside delay of 100 ps, which this entry records.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
