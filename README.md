@@ -49,18 +49,21 @@ Closed at d4df1d8:
 * two Murphi models of the hold buffer and the context forwarding (`make model`, no error);
 * the full-size RTL, with all 35 macros;
 * the reference model and the ten-run testbench, all ten runs passing;
-* sign-off's lock, design, bench and coverage checks;
-* constraints for func and shift, held by the early sign-off run;
-* equivalence of the synthesized netlist with the RTL;
+* sign-off's lock, design, bench, coverage and mutant checks (27 of 30 mutants caught);
+* constraints for func and shift; the early sign-off run on the placed design passes;
+* equivalence of the synthesized and the placed netlist with the RTL;
 * floorplan, power grid, scan stitching, placement and clock tree, with 16 own floorplan and scan checks passing.
 
-Open, each listed in signoff/pending or tb/pending with its figure:
+Open, listed in signoff/pending with its figure:
 
 * unheld latency 16 cycles against 15, behind releases;
 * global routing one track over on one edge;
-* detailed routing blocked by the kit RAM view's pin spacing;
-* mutants at 25 of 30 caught against 26 needed;
-* the whole sign-off run, hand-off views, the ECO and its sign-off, which have not been run or written.
+* detailed routing blocked by the kit RAM view's pin spacing.
+
+Not yet run or written: the whole sign-off run, gate-level simulation, GDS and
+the hand-off views (LEF, Liberty, SPEF), the scan flush and four-state reset
+simulations, RTL freeze, and the functional change (revision B) with its own
+sign-off.
 
 ## Building
 
@@ -79,4 +82,4 @@ comes from the checkout. `build/` holds every result and may be a link.
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `signoff run signoff/tsu.toml` | the sign-off checks |
 
-`make ci` takes about 15 minutes on this machine.
+`make ci` took 6 minutes on a clean clone of this machine (8 threads).
