@@ -24,6 +24,10 @@ clock slew 54.1 ps at the typical corner. Global routing then left one edge
 one track over capacity beside the south hold array (the earlier trial netlist
 had none). A full reroute after the repair in place of the incremental one
 moved the overflow to another edge without removing it, so it was not kept.
+A trial with the placement target density lowered from 0.64 to 0.58, to
+spread the middle band, met placement with +3.9 ps and the tree with +21.1 ps
+setup and +7.3 ps hold, but left three edges over capacity, so spreading is
+not the cause either and the setting was not kept.
 
 The placed netlist, with its scan chains held off, was proved equal to the
 RTL by the equivalence check (exit 0, 35 macros compared at their pins).
