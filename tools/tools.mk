@@ -122,3 +122,39 @@ eqcheck: $(EQ_NETLIST)
 .PHONY: equivalence
 equivalence:
 	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/3_place.v EQ_SCAN=1 EQ_DIR=$(BUILD)/equivalence
+
+# ----------------------------------------------------------------------------
+# Reset and scan checks
+# ----------------------------------------------------------------------------
+
+CHECK_THREADS ?= 4
+CHECK_SIM     ?= poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
+CELL_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RESET_CELLS   ?= $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_DIR     ?= build/reset_check
+
+# The simulator runs in four states, so every register starts unknown
+.PHONY: reset-check
+reset-check:
+	mkdir -p $(RESET_DIR)
+	$(CHECK_SIM) --top reset_check_tb tests/reset_check/reset_check_tb.sv \
+	    $(RTL) $(MACRO_MODEL) $(RESET_CELLS) > $(RESET_DIR)/sim.log 2>&1 \
+	    || { tail -n 30 $(RESET_DIR)/sim.log; exit 1; }
+	grep -E '^(reset check|[0-9]+ passed)' $(RESET_DIR)/sim.log
+
+SCAN_NETLIST ?= $(BUILD)/3_place.v
+SCAN_CELLS   ?= $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_TT_*.v) $(CELL_MODELS)/empty.v
+SCAN_DIR     ?= build/scan_check
+
+# Chain lengths come from the netlist, and the LVT and SLVT cells run on
+# the kit's RVT models through generated shells
+.PHONY: scan-check
+scan-check:
+	mkdir -p $(SCAN_DIR)
+	python3 tests/scan_check/scan_chains.py $(SCAN_NETLIST) --table $(SCAN_DIR)/chains.txt
+	python3 tests/scan_check/cell_views.py $(SCAN_NETLIST) $(SCAN_CELLS) --output $(SCAN_DIR)/cell_views.v
+	$(CHECK_SIM) --top scan_check_tb tests/scan_check/scan_check_tb.sv \
+	    $(SCAN_NETLIST) $(MACRO_MODEL) $(SCAN_CELLS) $(SCAN_DIR)/cell_views.v \
+	    +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/sim.log 2>&1 \
+	    || { tail -n 30 $(SCAN_DIR)/sim.log; exit 1; }
+	grep -E '^(scan check|[0-9]+ passed)' $(SCAN_DIR)/sim.log
