@@ -50,12 +50,16 @@ step_listed() {
 # Function
 step function signoff run signoff/tsu.toml --only lock,design,bench,mutants --out "$out/function"
 
+# Own checks on the RTL
+step reset       make reset-check
+
 # Flow at full size, as far as it goes
 step synth       make synth
 step place       make place
 step floorplan   make check-floorplan
 step early       signoff run signoff/tsu.toml --early build/tsu/3_place.def --out "$out/early"
 step equivalence make equivalence
+step scan        make scan-check
 step cts         make cts
 step_listed global_route_overflow groute make groute
 

@@ -52,7 +52,8 @@ Closed at d4df1d8:
 * sign-off's lock, design, bench, coverage and mutant checks (27 of 30 mutants caught);
 * constraints for func and shift; the early sign-off run on the placed design passes;
 * equivalence of the synthesized and the placed netlist with the RTL;
-* floorplan, power grid, scan stitching, placement and clock tree, with 16 own floorplan and scan checks passing.
+* floorplan, power grid, scan stitching, placement and clock tree, with 16 own floorplan and scan checks passing;
+* a four-state reset simulation (no control output unknown after reset) and a scan shift simulation through all eight chains of the placed netlist.
 
 Open, listed in signoff/pending with its figure:
 
@@ -61,9 +62,8 @@ Open, listed in signoff/pending with its figure:
 * detailed routing blocked by the kit RAM view's pin spacing.
 
 Not yet run or written: the whole sign-off run, gate-level simulation, GDS and
-the hand-off views (LEF, Liberty, SPEF), the scan flush and four-state reset
-simulations, RTL freeze, and the functional change (revision B) with its own
-sign-off.
+the hand-off views (LEF, Liberty, SPEF), RTL freeze, and the functional change
+(revision B) with its own sign-off.
 
 ## Building
 
@@ -78,8 +78,9 @@ comes from the checkout. `build/` holds every result and may be a link.
 | `make synth` | `build/tsu/synth.v` |
 | `make place`, `make cts`, `make groute`, `make route` | stage databases, DEF and netlists in `build/tsu/` |
 | `make check-floorplan` | own floorplan, scan, utilization and SLVT checks |
+| `make reset-check`, `make scan-check` | four-state reset and scan shift simulations |
 | `make equivalence` | the placed netlist proved equal to the RTL |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `signoff run signoff/tsu.toml` | the sign-off checks |
 
-`make ci` took 6 minutes on a clean clone of this machine (8 threads).
+`make ci` took 6 minutes on a clean clone of this machine (8 threads), before the scan shift check (2 minutes) joined it.
