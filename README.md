@@ -83,4 +83,4 @@ comes from the checkout. `build/` holds every result and may be a link.
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 | `signoff run signoff/tsu.toml` | the sign-off checks |
 
-`make ci` took 6 minutes on a clean clone of this machine (8 threads), before the scan shift check (2 minutes) joined it.
+`make ci` took 8 minutes on a clean clone of this machine (8 threads).
