@@ -14,6 +14,23 @@ RTL := rtl/tsu.v \
 
 MACRO_MODEL := rtl/macros/fakeregfile_128x64.v
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A checkout laid anew dates every file afresh, so each built result depends
+# on a stamp that lists its inputs' digests. The stamp is rewritten, and its
+# date moves, only when a digest changes.
+define content_stamp
+$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: all
 all: place
 

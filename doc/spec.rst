@@ -825,6 +825,11 @@ Port budgets are 284 ps west, 461 ps east, 355 ps for the time bus and 900 ps
 for AHB-Lite, counted from the mean clock arrival at the registers. Every
 segment-bus port has its own register at the pin. The gearbox ready crosses
 two registers before the launch stage, which sets the ready latency at 8.
+The clock arrival at every port register must lie within 5% of the period
+(35 ps for ``clk``) of the mean, at every corner. The constraints set no slew
+limit on clock paths. The tree is built for at most 60 ps of slew at the
+register and macro clock pins at the typical corner, and the flow reports
+that figure.
 
 14.3 Throughput and latency
 ---------------------------

@@ -124,6 +124,24 @@ foreach inst [$block getInsts] {
         [expr {[um [$box xMin]] - $inset}] [um [$box yMax]]] -max_density $::env(CHANNEL_DENSITY)
 }
 
+# Hold buffers for the macro inputs gathered where the pin channels open
+# into the middle band, and global routing overflowed there after repair.
+# The keep-out therefore runs on past the inner edge of each hold array.
+set mouth $::env(CHANNEL_MOUTH)
+for {set lane 0} {$lane < 8} {incr lane} {
+    foreach {bank toward} {2 north 1 south} {
+        set box   [[$block findInst [dict get $hold_macros $bank,$lane]] getBBox]
+        set left  [expr {[um [$box xMin]] - $channel + $inset}]
+        set right [expr {[um [$box xMin]] - $inset}]
+        if {$toward eq "north"} {
+            set region [list $left [um [$box yMax]] $right [expr {[um [$box yMax]] + $mouth}]]
+        } else {
+            set region [list $left [expr {[um [$box yMin]] - $mouth}] $right [um [$box yMin]]]
+        }
+        create_blockage -region $region -max_density $::env(CHANNEL_DENSITY)
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

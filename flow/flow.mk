@@ -19,7 +19,9 @@ TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF          := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_MACRO_LEF   := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LEF       := $(RESULTS_DIR)/macros/fakeregfile_128x64.lef
+ADDITIONAL_LEFS := $(MACRO_LEF)
 
 # Slow corner only until the tree is built, then the fast corner for hold
 # and the typical one for clock slew. RVT is read for the clock gate cells
@@ -60,6 +62,7 @@ LANE_PITCH       := 12.4
 CONTEXT_X        := 24.3
 MACRO_HALO       := 0.54
 CHANNEL_DENSITY  := 40
+CHANNEL_MOUTH    := 6
 
 PLACE_SITE       := asap7sc7p5t
 TAP_CELL_NAME    := TAPCELL_ASAP7_75t_L
@@ -155,7 +158,7 @@ export RESULTS_DIR REPORTS_DIR LOG_DIR NETLIST SDC_FILE
 export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DONT_USE_CELLS
 export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN WEST_STRIP LANE_PITCH CONTEXT_X MACRO_HALO
-export CHANNEL_DENSITY PLACE_SITE TAP_CELL_NAME TAP_DISTANCE
+export CHANNEL_DENSITY CHANNEL_MOUTH PLACE_SITE TAP_CELL_NAME TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUS_SPAN NORTH_SPAN SOUTH_SPAN
 export PDN_RAIL_WIDTH PDN_M9_WIDTH PDN_M9_PER_LANE PDN_M9_SPACING PDN_M9_CHANNEL_OFFSET
 export PDN_M8_WIDTH PDN_M8_ROWS PDN_M5_WIDTH PDN_M5_PITCH
@@ -164,39 +167,58 @@ export MACRO_MASTER MACRO_CLOCK_PINS MACRO_CLOCK MACRO_LEAF_WINDOW
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_SLEW_LIMIT
 export HOLD_MARGIN HOLD_DELAY_CELLS MIN_CLOCK_LAYER ROUTE_LAYER_ADJUSTMENTS FILL_CELLS
 
+STAMP_DIR := $(RESULTS_DIR)/stamps
+
+# ----------------------------------------------------------------------------
+# Macro view
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(STAMP_DIR)/macro_view,$(KIT_MACRO_LEF) flow/macro_view.py))
+
+$(MACRO_LEF): $(STAMP_DIR)/macro_view.sha
+	mkdir -p $(@D)
+	python3 flow/macro_view.py $(KIT_MACRO_LEF) $@
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/flow.mk
+STAGE_REPORTS := flow/clock_reports.tcl flow/reports.tcl
+
+$(eval $(call content_stamp,$(STAMP_DIR)/floorplan,$(NETLIST) $(SDC_FILE) $(MACRO_LEF) $(FLOW_SCRIPTS)))
+$(eval $(call content_stamp,$(STAMP_DIR)/place,$(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl \
+                                  flow/spares.tcl $(STAGE_REPORTS)))
+$(eval $(call content_stamp,$(STAMP_DIR)/cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(STAGE_REPORTS)))
+$(eval $(call content_stamp,$(STAMP_DIR)/groute,$(RESULTS_DIR)/4_cts.odb flow/groute.tcl $(STAGE_REPORTS)))
+$(eval $(call content_stamp,$(STAMP_DIR)/route,$(RESULTS_DIR)/5_groute.odb flow/route.tcl $(STAGE_REPORTS)))
 
 .PHONY: floorplan place cts groute route layout-picture check-floorplan
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(SDC_FILE) $(FLOW_SCRIPTS) flow/flow.mk
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	$(PNR) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/2_floorplan.log; exit 1; }
 
 place: $(RESULTS_DIR)/3_place.odb
 
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-                             flow/reports.tcl
+$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
 	$(PNR) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/3_place.log; exit 1; }
 	cat $(REPORTS_DIR)/3_place_summary.txt
 
 cts: $(RESULTS_DIR)/4_cts.odb
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/clock_reports.tcl flow/reports.tcl
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
 	$(PNR) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/4_cts.log; exit 1; }
 	cat $(REPORTS_DIR)/4_cts_summary.txt $(REPORTS_DIR)/4_cts_clock.txt
 
 groute: $(RESULTS_DIR)/5_groute.odb
 
-$(RESULTS_DIR)/5_groute.odb: $(RESULTS_DIR)/4_cts.odb flow/groute.tcl flow/clock_reports.tcl flow/reports.tcl
+$(RESULTS_DIR)/5_groute.odb: $(STAMP_DIR)/groute.sha
 	$(PNR) flow/groute.tcl > $(LOG_DIR)/5_groute.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/5_groute.log; exit 1; }
 	cat $(REPORTS_DIR)/5_groute_summary.txt $(REPORTS_DIR)/5_groute_clock.txt
@@ -205,10 +227,22 @@ $(RESULTS_DIR)/5_groute.odb: $(RESULTS_DIR)/4_cts.odb flow/groute.tcl flow/clock
 # its database, so that the stage runs again
 route: $(RESULTS_DIR)/6_route.odb
 
-$(RESULTS_DIR)/6_route.odb: $(RESULTS_DIR)/5_groute.odb flow/route.tcl flow/clock_reports.tcl flow/reports.tcl
+$(RESULTS_DIR)/6_route.odb: $(STAMP_DIR)/route.sha
 	$(PNR) flow/route.tcl > $(LOG_DIR)/6_route.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(LOG_DIR)/6_route.log; exit 1; }
 	cat $(REPORTS_DIR)/6_route_summary.txt $(REPORTS_DIR)/6_route_clock.txt
+
+# ----------------------------------------------------------------------------
+# Power feed points
+# ----------------------------------------------------------------------------
+
+# Sign-off's drop analysis is fed at the chip's bumps. The committed list
+# in signoff/ is this file, and sign-off compares the two.
+.PHONY: power-sources
+power-sources: $(RESULTS_DIR)/power_sources.toml
+
+$(RESULTS_DIR)/power_sources.toml: $(RESULTS_DIR)/2_floorplan.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(RESULTS_DIR)/2_floorplan.def --output $@
 
 # ----------------------------------------------------------------------------
 # Checks and picture

@@ -48,10 +48,24 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 set added_cells [expr {[llength [$block getInsts]] - $before_repair}]
 
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 check_placement
+
+# ----------------------------------------------------------------------------
+# Global route again
+# ----------------------------------------------------------------------------
+
+# An incremental route after repair reroutes only the changed nets and left
+# one to three edges a track over. All nets are routed again instead, with
+# more congestion iterations. The first route's markers stay in the
+# database and would be written into the new report, so they are removed.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+file delete $congestion_report
+global_route -allow_congestion -congestion_iterations 100 -verbose \
+    -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 
