@@ -2,7 +2,7 @@
 # tsu.toml : sign-off configuration of revision A
 # ============================================================================
 
-include = "signoff/tsu.limits.toml"
+include = ["signoff/tsu.limits.toml", "signoff/tsu.power.toml"]
 design  = "design.json"
 
 [files]
@@ -41,8 +41,13 @@ load_ff   = 10.0
 # Macros
 # ----------------------------------------------------------------------------
 
+# The layout uses a copy of the kit's abstract whose M4 supply stripes end
+# at the abstract's own M4 obstruction, 0.076 um clear of the signal pins
+# (flow/macro_view.py). The kit's view leaves 0.024 um, which no wire on a
+# pin can meet.
 [[macro]]
 name  = "fakeregfile_128x64"
+lef   = "build/tsu/macros/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
@@ -64,3 +69,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "signoff/tsu.power.toml"
+built     = "build/tsu/power_sources.toml"
