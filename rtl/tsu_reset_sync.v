@@ -24,7 +24,23 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// Scan bypass
-assign rst = test_mode ? ~rst_n : ~second_stage;
+// Scan bypass, rst = test_mode ? ~rst_n : ~second_stage, built from kit
+// cells that synthesis keeps. Merged into other logic, the pin reached the
+// core resets through a term that test_mode held low did not cut, so the
+// reset net lost the synchronizer's structure.
+wire test_mode_n;
+
+INVx1_ASAP7_75t_L u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+);
+
+AOI22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (second_stage),
+    .Y  (rst)
+);
 
 endmodule

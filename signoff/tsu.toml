@@ -60,6 +60,47 @@ from   = ["rst_n", "hresetn"]
 modes  = ["func"]
 reason = "outside reset pins, asserted asynchronously, released through tsu_reset_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request"]
+to     = ["u_regs.u_request_sync.first_stage"]
+stages = 2
+reason = "register access request from the bus side, a level held until acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge"]
+to     = ["u_regs.u_acknowledge_sync.first_stage"]
+stages = 2
+reason = "register access acknowledge from the core side, a level held until request is seen low"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.second_stage"]
+to     = ["u_regs.u_core_reset_sync.first_stage"]
+stages = 2
+reason = "synchronized core reset taken to the bus side as a level, so that accesses end with ERROR during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_address", "u_regs.hold_write", "u_regs.hold_wdata"]
+reason = "bus hold registers, loaded only while request is low and acknowledge is seen low, and read by the core only in the cycle it performs the access, after u_request_sync sees request high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+to     = ["u_regs.bus_rdata"]
+reason = "core read data, loaded once when the access is performed and taken by the bus side only when u_acknowledge_sync sees acknowledge high"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot"]
+reason = "the slave serves word accesses only and starts a transfer on htrans[1], and ignores hburst and hprot (Tabora-TSU interface, sections 1 and 5.1)"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
