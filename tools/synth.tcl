@@ -56,6 +56,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells *.u_icg]
 
+# The reset bypass cells stay, so that test_mode cuts the reset pins
+set_dont_touch [get_cells {*.u_bypass *.u_bypass_invert}]
+
 # Macro inputs keep 100 ps for the hold buffers that layout adds in front of
 # them, since the macros need 50 ps of hold at every corner
 set_path_margin 100 -to [get_pins *.u_macro/*_in*]

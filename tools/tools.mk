@@ -132,15 +132,18 @@ equivalence:
 CHECK_THREADS ?= 4
 CHECK_SIM     ?= poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
 CELL_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-RESET_CELLS   ?= $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_CELLS   ?= $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_TT_*.v)
 RESET_DIR     ?= build/reset_check
 
-# The simulator runs in four states, so every register starts unknown
+# The simulator runs in four states, so every register starts unknown. The
+# kit cells that the RTL instantiates run on the RVT models.
 .PHONY: reset-check
 reset-check:
 	mkdir -p $(RESET_DIR)
+	cat $(RTL) > $(RESET_DIR)/rtl.v
+	python3 tests/scan_check/cell_views.py $(RESET_DIR)/rtl.v $(RESET_CELLS) --output $(RESET_DIR)/cell_views.v
 	$(CHECK_SIM) --top reset_check_tb tests/reset_check/reset_check_tb.sv \
-	    $(RTL) $(MACRO_MODEL) $(RESET_CELLS) > $(RESET_DIR)/sim.log 2>&1 \
+	    $(RTL) $(MACRO_MODEL) $(RESET_CELLS) $(RESET_DIR)/cell_views.v > $(RESET_DIR)/sim.log 2>&1 \
 	    || { tail -n 30 $(RESET_DIR)/sim.log; exit 1; }
 	grep -E '^(reset check|[0-9]+ passed)' $(RESET_DIR)/sim.log
 
