@@ -26,6 +26,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets released while the chains shift. The
+# synchronizers' clear pins would otherwise be timed against the shift
+# clock with a zero outside delay, which no asynchronous input has.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
