@@ -32,7 +32,7 @@ endef
 FORCE:
 
 .PHONY: all
-all: place
+all: final views power-sources
 
 include tools/tools.mk
 include flow/flow.mk
@@ -45,3 +45,23 @@ include model/model.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The own checks cover what the sign-off command does not measure: the
+# floorplan and scan rules, utilization and SLVT share on the final
+# database, scan shift through every chain of the final netlist, the
+# four-state reset check, and skew and slew at the port registers.
+SIGNOFF_OUT ?= build/signoff/tsu
+
+.PHONY: signoff own-checks
+own-checks: final
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
+	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) reset-check
+	python3 scripts/check_clocks.py $(BUILD)/reports/6_route_clock.txt
+
+signoff: own-checks views power-sources
+	signoff run signoff/tsu.toml -j $(THREADS) --out $(SIGNOFF_OUT)

@@ -124,9 +124,12 @@ foreach leaf_net [dict keys $leaves] arrival $arrivals {
 puts [format "register leaves on ungated branches: %d, fed at %.1f ps or later" \
     [dict size $leaves] [expr {$usual - $::env(MACRO_LEAF_WINDOW)}]]
 
-# Each macro gets a buffer of its own beside its clock pins, a copy of the
-# nearest leaf buffer fed from that buffer's input, so that the macro is
-# clocked at the same level as the registers around it
+# Each macro gets a buffer of its own beside its clock pins, fed from the
+# input of the nearest leaf buffer, so that the macro is clocked at the same
+# level as the registers around it. Its two clock pins load it with 50 fF,
+# which a copy of a small leaf buffer drove at 79 ps of slew, so the buffer
+# is the strongest that the tree uses.
+set macro_buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set macro_buffers {}
 foreach iterm $macro_clock_pins {
     set inst [$iterm getInst]
@@ -146,13 +149,13 @@ foreach iterm $macro_clock_pins {
         }
     }
     set name       "clkbuf_macro_[dict size $macro_buffers]"
-    set buffer     [odb::dbInst_create $block [$best getMaster] $name]
+    set buffer     [odb::dbInst_create $block $macro_buffer_master $name]
     set buffer_net [odb::dbNet_create $block ${name}_net]
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $buffer_net
     $iterm connect $buffer_net
-    $buffer setLocation [expr {round($pin_x) - [[$best getMaster] getWidth]}] [expr {round($pin_y)}]
+    $buffer setLocation [expr {round($pin_x) - [$macro_buffer_master getWidth]}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
     dict set macro_buffers [$inst getName] $buffer_net
     puts [format "macro clock %-56s beside leaf %-24s %5.1f um away" [$inst getName] [$best getName] [um $best_distance]]

@@ -126,7 +126,8 @@ foreach inst [$block getInsts] {
 
 # Hold buffers for the macro inputs gathered where the pin channels open
 # into the middle band, and global routing overflowed there after repair.
-# The keep-out therefore runs on past the inner edge of each hold array.
+# The keep-out therefore runs on past the inner edge of each hold array,
+# clear of the end caps in the rows along the macro.
 set mouth $::env(CHANNEL_MOUTH)
 for {set lane 0} {$lane < 8} {incr lane} {
     foreach {bank toward} {2 north 1 south} {
@@ -134,9 +135,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
         set left  [expr {[um [$box xMin]] - $channel + $inset}]
         set right [expr {[um [$box xMin]] - $inset}]
         if {$toward eq "north"} {
-            set region [list $left [um [$box yMax]] $right [expr {[um [$box yMax]] + $mouth}]]
+            set near [expr {[um [$box yMax]] + $::env(MACRO_HALO) + $row_height}]
+            set region [list $left $near $right [expr {[um [$box yMax]] + $mouth}]]
         } else {
-            set region [list $left [expr {[um [$box yMin]] - $mouth}] $right [um [$box yMin]]]
+            set near [expr {[um [$box yMin]] - $::env(MACRO_HALO) - $row_height}]
+            set region [list $left [expr {[um [$box yMin]] - $mouth}] $right $near]
         }
         create_blockage -region $region -max_density $::env(CHANNEL_DENSITY)
     }

@@ -135,6 +135,7 @@ CTS_MAX_SLEW      := 50
 CLOCK_SLEW_LIMIT  := 60
 
 HOLD_MARGIN       := 5
+SETUP_MARGIN      := 5
 HOLD_DELAY_CELLS  := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
@@ -165,7 +166,7 @@ export PDN_M8_WIDTH PDN_M8_ROWS PDN_M5_WIDTH PDN_M5_PITCH
 export SCAN_CHAINS SCAN_CORE_CHAINS PLACE_DENSITY SPARE_ANCHORS
 export MACRO_MASTER MACRO_CLOCK_PINS MACRO_CLOCK MACRO_LEAF_WINDOW
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_SLEW_LIMIT
-export HOLD_MARGIN HOLD_DELAY_CELLS MIN_CLOCK_LAYER ROUTE_LAYER_ADJUSTMENTS FILL_CELLS
+export HOLD_MARGIN SETUP_MARGIN HOLD_DELAY_CELLS MIN_CLOCK_LAYER ROUTE_LAYER_ADJUSTMENTS FILL_CELLS
 
 STAMP_DIR := $(RESULTS_DIR)/stamps
 
@@ -231,6 +232,89 @@ $(RESULTS_DIR)/6_route.odb: $(STAMP_DIR)/route.sha
 	$(PNR) flow/route.tcl > $(LOG_DIR)/6_route.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(LOG_DIR)/6_route.log; exit 1; }
 	cat $(REPORTS_DIR)/6_route_summary.txt $(REPORTS_DIR)/6_route_clock.txt
+
+# The route stage writes these beside its database, the parasitics only on a
+# clean route
+$(RESULTS_DIR)/6_route.def $(RESULTS_DIR)/6_route.v $(RESULTS_DIR)/6_route.spef: $(RESULTS_DIR)/6_route.odb ;
+
+# ----------------------------------------------------------------------------
+# Final stage and GDS
+# ----------------------------------------------------------------------------
+
+KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
+CELL_GDS        := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LAYER_MAP   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The kit has no layout of the RAM macro, which sign-off takes as a black box
+GDS_BLACK_BOXES := $(MACRO_MASTER)
+
+export CELL_GDS GDS_LAYER_MAP GDS_BLACK_BOXES
+
+FINAL_FILES := $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v
+
+$(eval $(call content_stamp,$(STAMP_DIR)/final,$(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.def \
+                                  $(RESULTS_DIR)/6_route.v))
+$(eval $(call content_stamp,$(STAMP_DIR)/gds,$(RESULTS_DIR)/6_final.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+                                  $(CELL_GDS) $(GDS_LAYER_MAP) flow/gds.py))
+
+.PHONY: final
+
+final: $(FINAL_FILES) $(RESULTS_DIR)/6_final.gds
+
+# The routed stage is final as it stands
+$(FINAL_FILES) &: $(STAMP_DIR)/final.sha
+	cp $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_final.odb
+	cp $(RESULTS_DIR)/6_route.def $(RESULTS_DIR)/6_final.def
+	cp $(RESULTS_DIR)/6_route.v   $(RESULTS_DIR)/6_final.v
+
+$(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
+	mkdir -p $(LOG_DIR)
+	$(KLAYOUT_PYTHON) flow/gds.py $(RESULTS_DIR)/6_final.def $@ > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+	cat $(LOG_DIR)/6_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR    := $(RESULTS_DIR)/views
+VIEWS_SDC    := $(VIEWS_DIR)/$(TOP).sdc
+VIEWS_SPEF   := $(RESULTS_DIR)/6_route.spef
+VIEW_CORNERS := slow fast typical
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+$(eval $(call content_stamp,$(STAMP_DIR)/views_sdc,$(SDC_FILE)))
+$(eval $(call content_stamp,$(STAMP_DIR)/views_spef,$(VIEWS_SPEF)))
+$(eval $(call content_stamp,$(STAMP_DIR)/views,$(RESULTS_DIR)/6_final.odb $(VIEWS_SPEF) $(VIEWS_SDC) \
+                                  flow/views.tcl flow/setup.tcl))
+
+.PHONY: views
+
+views: $(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_SDC)
+
+# The timing models leave the input drivers to the top level, so they are
+# written from a copy of the constraints with set_driving_cell commented out
+$(VIEWS_SDC): $(STAMP_DIR)/views_sdc.sha
+	mkdir -p $(@D)
+	sed 's/^set_driving_cell/# &/' $(SDC_FILE) > $@
+	@if grep -n '^[^#]*set_driving_cell' $@; then rm $@; echo "$(SDC_FILE): driving cell left in the views copy"; exit 1; fi
+
+$(VIEWS_DIR)/$(TOP).spef: $(STAMP_DIR)/views_spef.sha
+	mkdir -p $(@D)
+	cp $(VIEWS_SPEF) $@
+
+view_session = VIEW_CORNER=$(1) VIEW_ABSTRACT=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_SPEF) \
+               SDC_FILE=$(VIEWS_SDC) $(PNR) flow/views.tcl > $(LOG_DIR)/views_$(1).log 2>&1 \
+               || { tail -n 30 $(LOG_DIR)/views_$(1).log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views.sha
+	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_session,$*,0)
+
+# The typical session also writes the abstract and the netlist
+$(VIEWS_DIR)/$(TOP)_typical.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(STAMP_DIR)/views.sha
+	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(call view_session,typical,1)
 
 # ----------------------------------------------------------------------------
 # Power feed points

@@ -46,6 +46,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)
+
+# The hold padding costs setup on shared paths (3 endpoints at -2.6 ps on
+# the context macro reads), so setup is repaired once more, by sizing only
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning
 set added_cells [expr {[llength [$block getInsts]] - $before_repair}]
 
 detailed_placement
@@ -55,17 +59,45 @@ check_placement
 # Global route again
 # ----------------------------------------------------------------------------
 
-# An incremental route after repair reroutes only the changed nets and left
-# one to three edges a track over. All nets are routed again instead, with
-# more congestion iterations. The first route's markers stay in the
-# database and would be written into the new report, so they are removed.
-set markers [$block findMarkerCategory "Global route"]
-if {$markers ne "NULL"} {
-    odb::dbMarkerCategory_destroy $markers
+# Gcell edges over capacity, from a fresh route of every net. The first
+# route's markers stay in the database and would be written into the new
+# report, so they are removed first.
+proc route_all {report} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete $report
+    global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $report
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set edges [regexp -all {violation type} [read $file]]
+    close $file
+    return $edges
 }
-file delete $congestion_report
-global_route -allow_congestion -congestion_iterations 100 -verbose \
-    -congestion_report_file $congestion_report
+
+# An incremental route after repair reroutes only the changed nets and left
+# one to three edges a track over, so all nets are routed again.
+set overflow_edges [route_all $congestion_report]
+
+# Edges over the held-back share can still have free tracks. The nets are
+# then routed once with no share held back, and an edge over capacity there
+# has no free track and stops the flow. The routes with the share held back
+# are then made again for the detailed router, whose violations stop the
+# route stage.
+set physical_edges 0
+if {$overflow_edges > 0} {
+    foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer 0
+    }
+    set physical_edges [route_all $::env(REPORTS_DIR)/5_groute_physical.rpt]
+    foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    set overflow_edges [route_all $congestion_report]
+}
 
 estimate_parasitics -global_routing
 
@@ -78,21 +110,14 @@ source flow/clock_reports.tcl
 report_stage 5_groute
 report_clock_stage 5_groute
 
-# The congestion report lists one entry for each gcell edge over capacity
-set overflow_edges 0
-if {[file exists $congestion_report]} {
-    set report [open $congestion_report]
-    set overflow_edges [regexp -all {violation type} [read $report]]
-    close $report
-}
-
 set summary [open $::env(REPORTS_DIR)/5_groute_clock.txt a]
 puts $summary [format "%-24s %d" cells_added $added_cells]
 puts $summary [format "%-24s %d" overflow_edges $overflow_edges]
+puts $summary [format "%-24s %d" overflow_edges_physical $physical_edges]
 close $summary
 
-if {$overflow_edges > 0} {
-    error "global route leaves $overflow_edges gcell edges over capacity, see $congestion_report"
+if {$physical_edges > 0} {
+    error "global route leaves $physical_edges gcell edges over their physical capacity, see $::env(REPORTS_DIR)/5_groute_physical.rpt"
 }
 
 write_stage 5_groute

@@ -22,6 +22,14 @@ source flow/scan_stitch.tcl
 source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port gets a buffer of its own between the pin and the logic. This
+# runs after stitching, so that the scan ports are buffered on their chains.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
