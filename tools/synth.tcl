@@ -54,7 +54,7 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay, also those whose enable is constant
-set_dont_touch [get_cells *.u_icg]
+set_dont_touch [get_cells {*.u_icg *.u_read_icg *.u_write_icg}]
 
 # The reset bypass cells stay, so that test_mode cuts the reset pins
 set_dont_touch [get_cells {*.u_bypass *.u_bypass_invert}]

@@ -151,8 +151,9 @@ SCAN_NETLIST ?= $(BUILD)/3_place.v
 SCAN_CELLS   ?= $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_TT_*.v) $(CELL_MODELS)/empty.v
 SCAN_DIR     ?= build/scan_check
 
-# Chain lengths come from the netlist, and the LVT and SLVT cells run on
-# the kit's RVT models through generated shells
+# Chain lengths come from the netlist, through buffers and hold delay
+# cells, and the LVT and SLVT cells run on the kit's RVT models through
+# generated shells
 .PHONY: scan-check
 scan-check:
 	mkdir -p $(SCAN_DIR)
