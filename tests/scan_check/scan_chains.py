@@ -42,7 +42,7 @@ def read_netlist(path, top):
             scan_flops.append(name)
             if "QN" in pins:
                 drivers[pins["QN"]] = ("flop", name, pins.get("SI"))
-        elif cell.startswith("BUF") and "Y" in pins:
+        elif cell.startswith(("BUF", "HB")) and "Y" in pins:
             drivers[pins["Y"]] = ("buffer", name, pins.get("A"))
         elif cell.startswith("INV") and "Y" in pins:
             drivers[pins["Y"]] = ("inverter", name, pins.get("A"))
