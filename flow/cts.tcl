@@ -13,25 +13,33 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # ----------------------------------------------------------------------------
-# Macro clock pins off the tree
+# Macro clock gates off the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder groups macros on a tree of their own, which can clock
-# them well before the registers that feed them and costs hold buffers at
-# every macro input. Their clock pins are taken off the clock net here and
-# hung on the register tree once it stands.
-set macro_clock_pins {}
+# Each macro clock pin has a clock gate of its own. The tree builder groups
+# macros on a tree of their own, which can clock them well before the
+# registers that feed them and costs hold buffers at every macro input. The
+# gates' clock pins are taken off the clock net here and hung on the
+# register tree once it stands, each gate beside its macro pin.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} {
         continue
     }
     foreach pin_name $::env(MACRO_CLOCK_PINS) {
         set iterm [$inst findITerm $pin_name]
-        if {[[$iterm getNet] getName] ne $::env(MACRO_CLOCK)} {
-            error "[$inst getName]/$pin_name is not on $::env(MACRO_CLOCK)"
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+            error "[$inst getName]/$pin_name is not driven by a clock gate"
         }
-        lappend macro_clock_pins $iterm
-        $iterm disconnect
+        set gate [$driver getInst]
+        set gate_clock [$gate findITerm CLK]
+        if {[[$gate_clock getNet] getName] ne $::env(MACRO_CLOCK)} {
+            error "[$gate getName]/CLK is not on $::env(MACRO_CLOCK)"
+        }
+        [$iterm getNet] setSigType CLOCK
+        dict set macro_gates [$gate getName] [list $gate $iterm]
+        $gate_clock disconnect
     }
 }
 
@@ -124,19 +132,11 @@ foreach leaf_net [dict keys $leaves] arrival $arrivals {
 puts [format "register leaves on ungated branches: %d, fed at %.1f ps or later" \
     [dict size $leaves] [expr {$usual - $::env(MACRO_LEAF_WINDOW)}]]
 
-# Each macro gets a buffer of its own beside its clock pins, fed from the
-# input of the nearest leaf buffer, so that the macro is clocked at the same
-# level as the registers around it. Its two clock pins load it with 50 fF,
-# which a copy of a small leaf buffer drove at 79 ps of slew, so the buffer
-# is the strongest that the tree uses.
-set macro_buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-set macro_buffers {}
-foreach iterm $macro_clock_pins {
-    set inst [$iterm getInst]
-    if {[dict exists $macro_buffers [$inst getName]]} {
-        $iterm connect [dict get $macro_buffers [$inst getName]]
-        continue
-    }
+# Each macro clock gate is fed from the input of the leaf buffer nearest
+# its macro pin, so that the macro is clocked at the same level as the
+# registers around it, and is placed beside the pin
+dict for {name gate_and_pin} $macro_gates {
+    lassign $gate_and_pin gate iterm
     lassign [$iterm getAvgXY] valid pin_x pin_y
     set best ""
     set best_distance 1e18
@@ -148,17 +148,10 @@ foreach iterm $macro_clock_pins {
             set best $leaf
         }
     }
-    set name       "clkbuf_macro_[dict size $macro_buffers]"
-    set buffer     [odb::dbInst_create $block $macro_buffer_master $name]
-    set buffer_net [odb::dbNet_create $block ${name}_net]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-    $buffer setLocation [expr {round($pin_x) - [$macro_buffer_master getWidth]}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    dict set macro_buffers [$inst getName] $buffer_net
-    puts [format "macro clock %-56s beside leaf %-24s %5.1f um away" [$inst getName] [$best getName] [um $best_distance]]
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    $gate setLocation [expr {round($pin_x) - [[$gate getMaster] getWidth]}] [expr {round($pin_y)}]
+    $gate setPlacementStatus PLACED
+    puts [format "macro clock gate %-52s beside leaf %-24s %5.1f um away" $name [$best getName] [um $best_distance]]
 }
 
 detailed_placement
