@@ -113,9 +113,9 @@ set_false_path -hold                    -from [get_clocks hclk] -to [get_pins u_
 set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_regs.u_acknowledge_sync.first_stage*/D]
 set_false_path -hold                    -from [get_clocks clk] -to [get_pins u_regs.u_acknowledge_sync.first_stage*/D]
 
-# Core reset into the bus side synchronizer
-set_max_delay 709 -ignore_clock_latency -from [get_cells u_core_reset.second_stage*] -to [get_pins u_regs.u_core_reset_sync.first_stage*/D]
-set_false_path -hold                    -from [get_cells u_core_reset.second_stage*] -to [get_pins u_regs.u_core_reset_sync.first_stage*/D]
+# The core reset reaches the bus side synchronizer from the core clock in
+# func mode only. In shift mode the scan bypass passes the reset pin, which
+# is held, so that crossing has no path and no exception.
 
 set bus_hold  [get_cells {u_regs.hold_address* u_regs.hold_write* u_regs.hold_wdata*}]
 set core_hold [get_cells u_regs.read_data*]
