@@ -9,7 +9,6 @@ out=build/ci
 mkdir -p "$out"
 passed=0
 failed=0
-open=0
 
 run_step() {
     local name=$1
@@ -32,37 +31,29 @@ step() {
     fi
 }
 
-# A step whose miss stands in the pending list with its figure counts as
-# open, not failed.
-step_listed() {
-    local key=$1
-    shift
-    if run_step "$@"; then
-        passed=$((passed + 1))
-    elif grep -q "^$key " signoff/pending; then
-        open=$((open + 1))
-        echo "OPEN  $1  listed in signoff/pending as $key"
-    else
-        failed=$((failed + 1))
-    fi
-}
-
-# Function
-step function signoff run signoff/tsu.toml --only lock,design,bench,mutants --out "$out/function"
-
-# Own checks on the RTL
+# Own check on the RTL
 step reset       make reset-check
 
-# Flow at full size, as far as it goes
+# Flow from synthesis to GDS and the hand-off views
 step synth       make synth
 step place       make place
-step floorplan   make check-floorplan
 step early       signoff run signoff/tsu.toml --early build/tsu/3_place.def --out "$out/early"
 step equivalence make equivalence
-step scan        make scan-check
 step cts         make cts
-step_listed global_route_overflow groute make groute
+step groute      make groute
+step route       make route
+step final       make final
+step views       make views power-sources
 
-echo "$open open, listed in signoff/pending"
+# Own checks on the final layout
+step floorplan   make check-floorplan CHECK_DB=build/tsu/6_final.odb
+step scan        make scan-check SCAN_NETLIST=build/tsu/6_final.v
+step clocks      python3 scripts/check_clocks.py build/tsu/reports/6_route_clock.txt
+
+# The whole sign-off. Items that fail but stand in signoff/pending leave it
+# open, which passes here.
+step signoff     signoff run signoff/tsu.toml -j 8 --out "$out/signoff"
+
+tail -n 1 "$out/signoff.log"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
