@@ -48,7 +48,15 @@ bursts is split into two parts at stage S1 and takes two cycles (section
 +-------+--------+-----------+------------------------------------------+
 
 The clocks are asynchronous to each other. The time bus is synchronous to
-``clk``. The only crossing is the register access handshake (section 11).
+``clk``. The only crossing is the register access handshake (section 10).
+
+Each RAM macro port has a clock gate of its own (``ICGx4``), enabled by that
+port's enable, so a macro port is clocked only in the cycles in which it
+reads or writes. The macro's timing view charges about 2.7 pJ at every edge
+of each clock pin, which with free clocks gave 7.7 mW a macro and 270 mW in
+all. The layout feeds each gate from the input of the register leaf buffer
+nearest its macro pin, so that the macro is clocked at the level of the
+registers around it.
 
 2.2 Resets
 ----------
@@ -64,7 +72,7 @@ Every clock gate is enabled while its domain is in reset, so a stalled stage
 is cleared too. The minimum lengths in the interface document (section 6)
 cover two synchronizer edges, one edge with every gate open, and, for
 ``rst_n``, three ``hclk`` edges so that the bus side always sees a core reset
-(section 11.3).
+(section 10.3).
 
 A core reset empties the pipeline, clears every held flag and every channel's
 open flag, and sets registers and counters to their reset values. The
@@ -84,8 +92,10 @@ its context is then not read (section 6.3).
 +-------+---------+-----------+--------------------------+
 
 With ``test_mode`` high, the reset synchronizers pass the reset pins
-straight through, every clock gate passes its clock through its test enable,
-and the RAM wrappers hold both macro enables low. Scan chains stay within one
+straight through, every stage clock gate passes its clock through its test
+enable, and the RAM wrappers hold both macro enables low, which also stops
+the macro clocks. The tester holds both reset pins released while the
+chains shift. Scan chains stay within one
 clock domain: chains 0 to 6 for ``clk``, chain 7 for ``hclk``.
 
 3 Units
@@ -856,3 +866,25 @@ cells (53,094 after timing fixes in the RTL), against a plan of about 78,000
 for SLOTS = 2 and 52,000 for SLOTS = 1. The SLOTS = 2 variant was not
 written, so the two were not compared by synthesis. The planned size of this
 design is therefore about 55,000 cells.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at revision A with the outline below, which joins the
+targets of the limits from here on. A later change to the RTL needs a reason
+from a report, a review or a failing test, and the functional change of
+revision B is made as an ECO on the frozen database.
+
++------------------+-----------------------------+
+| Outline          | Value                       |
++==================+=============================+
+| Die              | 164.268 x 246.240 um        |
++------------------+-----------------------------+
+| Die area         | 40,449 um2                  |
++------------------+-----------------------------+
+| Core             | 159.948 x 241.920 um        |
++------------------+-----------------------------+
+| Core area        | 38,695 um2                  |
++------------------+-----------------------------+
+| Aspect, N-S/E-W  | 1.499                       |
++------------------+-----------------------------+

@@ -6,36 +6,61 @@
 Tabora-TSU runs
 ==================
 
-The table below lists every run that decided something, failed ones too. The
-commit is that of the RTL and scripts the run used; runs made on a working
-copy before its commit say so. Slack figures are at SS for setup and FF for
-hold, in picoseconds; area is the utilization of the core.
+The tables below list every run that decided something, failed ones too.
+The commit is that of the RTL and scripts the run used; runs made on a
+working copy before its commit say so. Slack figures are at SS for setup and
+FF for hold, in picoseconds, and come from the flow's own reports unless the
+run is a sign-off run. Overflow counts gcell edges over the held-back share
+of tracks (over the physical tracks in parentheses).
 
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| No | Run                  | Source     | Stage reached  | WNS     | TNS      | Hold   | Overflow | Router DRC | Util.  | Cells    |
-+====+======================+============+================+=========+==========+========+==========+============+========+==========+
-| 01 | first synthesis      | pre-commit | synthesis      |         |          |        |          |            |        | 55,804   |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 02 | first placement      | pre-commit | placement      | +35.3   | 0        |        |          |            | 52.6%  | 62,304   |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 03 | cts1 to cts5         | pre-commit | clock tree     | +16.2   | 0        | +5.0   |          |            | 54.3%  | 69,997   |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 03 | groute1, groute2     | pre-commit | global route   |         |          |        | 247, 78  |            |        |          |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 03 | route3               | pre-commit | detailed route | +17.6   | 0        | +5.7   | 0        | 4,057      | 55.0%  |          |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 04 | bench, first         | ed8f1ae    | RTL bench      | 7 of 10 runs pass, latency 17 cycles                                 |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 04 | bench, after fixes   | d4df1d8    | RTL bench      | 10 of 10 runs pass, latency 16, traffic 470.0 Gb/s                   |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 05 | synthesis            | d4df1d8    | synthesis      |         |          |        |          |            |        | 54,173   |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 05 | placement            | d4df1d8    | placement      | -62.3   | -413.4   |        |          |            | 52.1%  | 59,950   |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 05 | clock tree           | d4df1d8    | clock tree     | +22.5   | 0        | +5.1   |          |            | 54.2%  |          |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
-| 05 | global route         | d4df1d8    | global route   |         |          |        | 1        |            |        |          |
-+----+----------------------+------------+----------------+---------+----------+--------+----------+------------+--------+----------+
+1 Layout runs
+=============
+
+The layout runs are listed below.
+
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| No | Run                  | Source     | Stage reached  | Setup  | Hold  | Overflow | Router DRC | Util.  | Cells  |
++====+======================+============+================+========+=======+==========+============+========+========+
+| 01 | first synthesis      | pre-commit | synthesis      |        |       |          |            |        | 55,804 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 02 | first placement      | pre-commit | placement      | +35.3  |       |          |            | 52.6%  | 62,304 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 03 | cts1 to cts5         | pre-commit | clock tree     | +16.2  | +5.0  |          |            | 54.3%  | 69,997 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 03 | groute1, groute2     | pre-commit | global route   |        |       | 247, 78  |            |        |        |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 03 | route3               | pre-commit | detailed route | +17.6  | +5.7  | 0        | 4,057      | 55.0%  |        |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 05 | synthesis            | d4df1d8    | synthesis      |        |       |          |            |        | 54,173 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 05 | placement            | d4df1d8    | placement      | -62.3  |       |          |            | 52.1%  | 59,950 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 05 | clock tree           | d4df1d8    | clock tree     | +22.5  | +5.1  |          |            | 54.2%  |        |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 05 | global route         | d4df1d8    | global route   |        |       | 1        |            |        |        |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 06 | derived RAM view     | 14a03da    | detailed route | +19.4  | +4.4  | 0        | 0          | 54.8%  | 74,145 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 06 | first sign-off       | 723ac61    | sign-off       | +35.0  | +4.6  | 13 (0)   | 0          | 54.9%  | 74,904 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 06 | macro clock gates    | 88e2308    | detailed route | +14.9  | +4.1  | 6 (0)    | 0          | 55.1%  | 75,700 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+
+2 Bench runs
+============
+
+The bench runs on the RTL are listed below.
+
++----+----------------------+------------+------------------------------------------------------+
+| No | Run                  | Source     | Result                                               |
++====+======================+============+======================================================+
+| 04 | bench, first         | ed8f1ae    | 7 of 10 runs pass, latency 17 cycles                 |
++----+----------------------+------------+------------------------------------------------------+
+| 04 | bench, after fixes   | d4df1d8    | 10 of 10 runs pass, latency 16, traffic 470.0 Gb/s   |
++----+----------------------+------------+------------------------------------------------------+
+| 06 | bench, gated macros  | f5a9b38    | 10 of 10 runs pass, latency 16, traffic 470.0 Gb/s   |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
-04-latency-behind-releases and 05-full-flow-d4df1d8.
+04-latency-behind-releases, 05-full-flow-d4df1d8 and
+06-routing-and-first-signoff.

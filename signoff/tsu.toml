@@ -112,6 +112,24 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline joins the targets at RTL freeze (Tabora-TSU specification,
+# section 15)
+[[goal]]
+figure = "die_width_um"
+max    = 164.268
+
+[[goal]]
+figure = "die_height_um"
+max    = 246.24
+
+[[goal]]
+figure = "die_area_um2"
+max    = 40449.4
+
+# ----------------------------------------------------------------------------
 # Generated files
 # ----------------------------------------------------------------------------
 

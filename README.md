@@ -12,75 +12,88 @@ burst waits in a hold buffer of 32 RAM macros and leaves directly ahead of
 that burst. Three RAM macros hold per-channel context. Configuration and
 counters sit behind AHB-Lite.
 
-![Layout after the clock tree at d4df1d8: context macros in the west column, hold arrays north and south, segment pins on the west and east edges](doc/layout.png)
+![Routed layout at f8a768c: context macros in the west column, hold arrays north and south, segment pins on the west and east edges](doc/layout.png)
 
 The block is one level (`tsu`), so flat timing across a hierarchy does not
-apply. It is **not signed off**: revision A is placed and has a clock tree,
-global routing stops one track short, detailed routing is not clean, and the
-functional change (revision B) is not started.
+apply. Revision A is routed, streamed to GDS and through the whole sign-off
+run, which ends **SIGNOFF OPEN**: every check passes except the latency goal,
+which stands in signoff/pending. It is therefore **not signed off**. The RTL
+is frozen (doc/spec.rst, section 15). The functional change (revision B) is
+not started.
 
 ## Targets and results
 
-Figures are from commit d4df1d8 unless the last column says otherwise (runs/
-holds the table of runs and the records).
+Figures are from the whole sign-off run on commit f8a768c (runs/, record 06)
+unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, func mode | 709 ps, setup slack >= 0 | +22.5 ps after the clock tree (SS), hold +5.1 ps (FF) | 4_cts, d4df1d8 |
-| Placement timing | within 5% of the period | -62.3 ps (ideal clocks, 10 endpoints on hold-macro addresses) | 3_place, d4df1d8 |
-| Skew at port registers | 5% of the period | 3.8% (27.1 ps) at SS | 4_cts, d4df1d8 |
-| Clock slew at register pins, TT | 60 ps | 54.1 ps | 4_cts, d4df1d8 |
-| Traffic in the workload run | >= 450 Gb/s | 470.0 Gb/s (offered 470) | bench workload, d4df1d8 |
-| Latency of an unheld burst | <= 15 cycles | **16** (behind releases) | bench workload, d4df1d8 |
-| Utilization | 60% | 52.1% placed, 54.2% after the clock tree | 3_place, 4_cts |
-| Outline | 1.5:1 | 164.268 x 246.24 um die (1.499:1) | floorplan |
-| SLVT share | <= 25% | 1.4% placed (5.4% at synthesis) | 3_place, synthesis |
-| Routing layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps | flow settings |
-| Cells | <= 156,000 | 54,173 synthesized | synthesis, d4df1d8 |
-| Static IR drop | <= 3% per rail | 2.4% VSS, 1.9% VDD (trial, not sign-off) | placement trial |
-| Global routing overflow | 0 | **1 gcell edge, 1 track** | 5_groute, d4df1d8 |
-| Router violations | 0 | **4,057** at the RAM macros' pin edges | route3 trial (record 03) |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +19.3 ps (func, SS) | sign-off |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +3.9 ps (func, FF) | sign-off |
+| Skew at port registers, clk | 5% of the period (35.5 ps) | 22.2 ps at SS | sign-off |
+| Clock slew at clock pins, TT | 60 ps | 36.9 ps | sign-off |
+| Static IR drop | 3% per rail | 1.25% VDD, 1.32% VSS | sign-off |
+| Power, workload run, TT | | 127 mW | sign-off |
+| Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | sign-off |
+| Latency of an unheld burst | <= 15 cycles | **16** (behind releases) | sign-off, open |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | sign-off |
+| Utilization | 60% | 55.1% | own check, 6_final |
+| SLVT share | <= 25% | 1.8% | own check, 6_final |
+| Outline | 1.5:1 | 164.268 x 246.24 um (1.499:1), 40,449 um2 | sign-off goals |
+| Cells | <= 156,000 | 54,432 synthesized, 75,700 placed with taps and repair | sign-off, flow |
+| Routing layers | M1 to M7, M8 and M9 power | signals M2 to M7, straps M8 and M9 | sign-off |
+| Coverage | 90% lines and branches | passes | sign-off |
+| Mutants | 85% and 70% | passes | sign-off |
+| Gate-level bench | synthesized and final netlist | 20 of 20 runs pass | sign-off |
 
 ## What is closed and what is open
 
-Closed at d4df1d8:
+Closed at f8a768c:
 
 * the specification, interface document and review table (doc/);
 * two Murphi models of the hold buffer and the context forwarding (`make model`, no error);
-* the full-size RTL, with all 35 macros;
-* the reference model and the ten-run testbench, all ten runs passing;
-* sign-off's lock, design, bench, coverage and mutant checks (27 of 30 mutants caught);
-* constraints for func and shift; the early sign-off run on the placed design passes;
-* equivalence of the synthesized and the placed netlist with the RTL;
-* floorplan, power grid, scan stitching, placement and clock tree, with 16 own floorplan and scan checks passing;
-* a four-state reset simulation (no control output unknown after reset) and a scan shift simulation through all eight chains of the placed netlist.
+* the full-size RTL with all 35 macros, now frozen;
+* the reference model and the ten-run testbench, all ten runs passing on the RTL and on both netlists;
+* constraints for func and shift;
+* synthesis, floorplan, power grid, scan stitching, placement, clock tree, global and detailed routing, fill and GDS;
+* hand-off views from `make views`: a timing model for each corner (slow, fast, typical), each written in a session of its own from constraints without input drivers, the abstract LEF, the netlist, the parasitics and the SDC;
+* the whole sign-off run with every check but the latency goal passing;
+* own checks on the final layout: 16 floorplan, scan, utilization and SLVT checks, a scan shift through all eight chains of the final netlist, a four-state reset simulation, and skew and slew at the port registers.
 
 Open, listed in signoff/pending with its figure:
 
-* unheld latency 16 cycles against 15, behind releases;
-* global routing one track over on one edge;
-* detailed routing blocked by the kit RAM view's pin spacing.
+* unheld latency 16 cycles against 15: a pair's second burst, and bursts just behind it, wait for a two-cycle release in back-to-back traffic (runs, record 04).
 
-Not yet run or written: the whole sign-off run, gate-level simulation, GDS and
-the hand-off views (LEF, Liberty, SPEF), RTL freeze, and the functional change
-(revision B) with its own sign-off.
+Known weak points:
+
+* The layout uses a copy of the kit's RAM abstract whose M4 supply stripes end at the abstract's own M4 obstruction, 0.076 um clear of the signal pins. The kit's view leaves 0.024 um, which no wire on a pin can meet. The macro's supplier must confirm the moved stripes.
+* Global routing leaves 6 gcell edges over the held-back share of tracks, none over the physical tracks; detailed routing is clean.
+* Hold margin at sign-off is 3.9 ps at FF.
+* The constraints set no slew limit on clock paths, so the per-corner slew check at every tree pin does not apply; the flow reports clock-pin slew at TT.
+* The hand-off views have not been read by a top level.
 
 ## Building
 
 The project needs the `signoff` command (the sign-off checks), the ASAP7 kit
-and the flow platform under `$FLOW_HOME`, Verilator, and the tools named in
-tools/README.rst, which also says which tool runs each step. Everything else
-comes from the checkout. `build/` holds every result and may be a link.
+and the flow platform under `$FLOW_HOME`, Verilator, KLayout's Python module
+under `$PYTHON_EXE`, and the tools named in tools/README.rst, which also says
+which tool runs each step. Everything else comes from the checkout. `build/`
+holds every result and may be a link. Each stage depends on a stamp of its
+inputs' content, so a fresh checkout redoes only what changed.
 
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks (the test command; `.ci/run` calls it) |
+| `make` | synthesis to GDS, the hand-off views and the bump feed points |
 | `make synth` | `build/tsu/synth.v` |
-| `make place`, `make cts`, `make groute`, `make route` | stage databases, DEF and netlists in `build/tsu/` |
-| `make check-floorplan` | own floorplan, scan, utilization and SLVT checks |
-| `make reset-check`, `make scan-check` | four-state reset and scan shift simulations |
+| `make floorplan`, `place`, `cts`, `groute`, `route` | stage databases, DEF and netlists in `build/tsu/` |
+| `make final` | `build/tsu/6_final.{odb,def,v,gds}` |
+| `make views` | `build/tsu/views/`: `tsu_{slow,fast,typical}.lib`, `tsu.lef`, `tsu.v`, `tsu.spef`, `tsu.sdc` |
+| `make own-checks` | floorplan, scan, utilization, SLVT, reset, skew and slew checks on the final layout |
+| `make signoff` | the own checks, then `signoff run signoff/tsu.toml` |
 | `make equivalence` | the placed netlist proved equal to the RTL |
+| `make layout-picture` | `doc/layout.png` from a DEF |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
-| `signoff run signoff/tsu.toml` | the sign-off checks |
 
-`make ci` took 8 minutes on a clean clone of this machine (8 threads).
+`make ci` runs the flow from synthesis to GDS, the own checks and the whole
+sign-off.
