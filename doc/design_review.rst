@@ -42,15 +42,15 @@ the specification.
 |     |          | fell and unheld latency reached 19 cycles.  | its slots. Cost bounded at 2 to 5 cycles a  |                                 |
 |     |          |                                             | held burst (specification 11).              |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R6  | serious  | A stalled front kept pre-reset segments, or | Gates open in reset, rx_ready from its own  | bench run ``test=resets``;       |
+| R6  | serious  | A stalled front kept pre-reset segments, or | Gates open in reset, rx_ready from its own  | bench run ``test=resets``;      |
 |     |          | stayed unknown at power-up; stale context   | flop, open flags cleared by a core reset    | four-state reset check          |
 |     |          | after a core-only reset.                    | (specification 2.2, 6.3).                   |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R7  | serious  | A CRC24 error found at S4 was lost, and the | The check result travels with the burst and | bench run ``test=errors``          |
+| R7  | serious  | A CRC24 error found at S4 was lost, and the | The check result travels with the burst and | bench run ``test=errors``       |
 |     |          | regenerated CRC24 was valid.                | into the hold buffer's record; the output   |                                 |
 |     |          |                                             | CRC24 is complemented.                      |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R8  | serious  | An hclk reset inside the core's sampling    | Core-domain registers, four-phase crossing, | bench run ``test=resets``        |
+| R8  | serious  | An hclk reset inside the core's sampling    | Core-domain registers, four-phase crossing, | bench run ``test=resets``       |
 |     |          | window wrote 0 to address 0; a core reset   | hold registers without reset, ERROR during  |                                 |
 |     |          | replayed an answered access.                | core reset, no replay (specification 10).   |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
@@ -60,8 +60,8 @@ the specification.
 | R10 | moderate | Core sized from synthesis area alone gave   | Core sized from expected final area, hold   | placement run, utilization      |
 |     |          | 66 to 74% final utilization.                | buffers in the macro input budget.          | check                           |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R11 | moderate | Scaled grid figures gave 4 to 8% drop.      | Strap width and pitch derived from the      | sign-off IR check (open)        |
-|     |          |                                             | current per rail, bump feed points.         |                                 |
+| R11 | moderate | Scaled grid figures gave 4 to 8% drop.      | Strap width and pitch derived from the      | sign-off IR check, 1.25% and    |
+|     |          |                                             | current per rail, bump feed points.         | 1.32% (runs, record 06)         |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 | R12 | moderate | Two held bursts in one segment wrote one    | With one burst a part, two held bursts      | hold model; bench run           |
 |     |          | lane through one write path.                | never write in one cycle, and each macro    | ``test=hold``                   |
@@ -91,7 +91,7 @@ the specification.
 | R19 | moderate | Two 64-byte held bursts meeting in one      | Cannot occur with one burst a part, and     | hold model                      |
 |     |          | segment needed two addresses in one bank.   | each macro has its own enable.              |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R20 | serious  | A release in a mid-burst gap cut a live     | A release runs only ahead of a new burst,   | bench run ``test=errors``          |
+| R20 | serious  | A release in a mid-burst gap cut a live     | A release runs only ahead of a new burst,   | bench run ``test=errors``       |
 |     |          | burst before its CRC24 was checked.         | with no output burst open.                  |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 | R21 | serious  | A framer gap held an unrelated burst's last | Parts of one burst: the finished burst's    | bench runs ``test=gaps``,       |

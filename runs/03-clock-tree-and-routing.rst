@@ -2,9 +2,9 @@
 .. 03-clock-tree-and-routing.rst : clock tree, global and detailed routing
 .. ===========================================================================
 
-==============================================
+===============================================
 Run 03: clock tree, global and detailed routing
-==============================================
+===============================================
 
 These trial runs took one netlist (53,672 cells) from the floorplan through
 detailed routing, to decide the clock tree and routing settings.
