@@ -824,6 +824,17 @@ def run_forms():
         run.open_code = item["code"]
     finish(run)
 
+    # truncated IPv4 messages in one burst, opened at every position, so that
+    # the closing control word can come a segment after the last data word
+    for vlan, cuts in ((False, (57,)), (True, (57, 58, 59, 60, 61))):
+        for cut in cuts:
+            for where in range(8):
+                frame = event_frame(run, "ipv4", vlan, cut=cut)
+                run.align(where)
+                run.packet(rng.randrange(CHANNELS), frame, [words_of(frame)])
+                run.flush()
+    finish(run)
+
     # negative CAL
     run.set_cal(-0x0000000012345678)
     run.sync()
@@ -1016,6 +1027,34 @@ def run_hold():
     run.sync()
     for channel in never:
         run.packet(channel, event_frame(run, "ipv4", False, 0))
+
+    # next burst opening at the end of a segment, every segment after a gap
+    # The next burst's first part then leaves S3 before its other words come,
+    # so the pair is completed from the context kept beside S4.
+    def send_spaced(item, cycles):
+        if not run.words:
+            run.gap(cycles)
+        run.control(1, item["sop"], item["channel"])
+        for value in item["values"]:
+            if not run.words:
+                run.gap(cycles)
+            run.data([value])
+        run.open_code = item["code"]
+
+    for vlan in (False, True):
+        for first in (9, 10):
+            for control_at in (6, 7):
+                for shape in range(3):
+                    for pause in (2, 3):
+                        if shape == 0:
+                            frame, sizes = held_frame(run, vlan, first, 12, odd=True)
+                        else:
+                            frame, sizes = held_frame(run, vlan, first, 12, udp_extra=shape - 1)
+                        items = run.bursts_of(reuse(), frame, sizes)
+                        run.align((control_at - 1 - first) % 8)
+                        for item in items:
+                            send_spaced(item, pause)
+                        spent.append(items[0]["channel"])
     finish(run)
     return run
 
