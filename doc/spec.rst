@@ -348,6 +348,12 @@ at S3. Its record is written when:
   or of the correctionField alone where no trailer applies or the form is
   not IPv6.
 
+A byte counts as passed only once it is known to be in the packet. Until the
+burst's closing control word has been seen, the last data word of a part may
+be the packet's last and hold one byte, so it does not count. A packet that
+ends inside its correctionField, with its closing control word a segment
+after its last data word, is thereby found truncated and not edited.
+
 The hold decision follows section 4.3 of the interface. A burst is held if it
 is a possible IPv6 event message, does not end its packet, and ends before
 the end of its correctionField or of an applying trailer. A possible message
@@ -631,6 +637,17 @@ the plan (design review table, rows R16 to R21):
 The cost is that a pair's second burst waits for the release, two to five
 cycles, and the parts behind it wait with it. The held bursts are IPv6 event
 messages in first bursts shorter than their correctionField or trailer.
+
+The plan's clock tree, a trunk from the north pin to four quadrant taps with
+the stage gates below them, is not built by hand. The tree builder balances
+the branches behind clock gates only when it builds the whole tree itself,
+and the block has 17 stage gates and 70 macro port gates. It builds a tree
+of 543 buffers in up to seven levels from a BUFx12f root at the north pin,
+with 460 leaf buffers. The stage gates are sinks of that tree with subtrees
+of their own, and each macro port gate hangs on the input of the register
+leaf buffer nearest its macro pin, so the macros are clocked at the level of
+their registers. The port registers lie within 22.2 ps of their mean at SS
+(sign-off run, runs record 06).
 
 12 Verification
 ===============

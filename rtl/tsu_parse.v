@@ -111,10 +111,16 @@ end
 // 2 of any other burst for the pair completion.
 wire [2:0]  s1_lane_seen = s1_sop ? s1_present[10:8] : s1_present[2:0];
 
-// Valid bytes of the burst up to the end of the part
+// Valid bytes of the burst up to the end of the part. Until the closing
+// control word is seen, the part's last word may be the packet's last and
+// hold as little as one byte, so only the words before it count.
 wire        s1_eop_end   = s1_last & (s1_eop != 4'd0);
 wire [3:0]  s1_valid_end = (s1_eop[3] && (s1_eop[2:0] != 3'd0)) ? {1'b0, s1_eop[2:0]} : 4'd8;
-wire [9:0]  s1_bytes     = s1_eop_end ? ({s1_end, 3'd0} - 10'd8 + {6'd0, s1_valid_end}) : {s1_end, 3'd0};
+wire [9:0]  s1_whole     = {s1_end, 3'd0};
+wire [9:0]  s1_bytes     = s1_eop_end          ? (s1_whole - 10'd8 + {6'd0, s1_valid_end}) :
+                           s1_last             ? s1_whole :
+                           (s1_end != 7'd0)    ? (s1_whole - 10'd8) :
+                                                 10'd0;
 
 function event_type;
     input [3:0] type_nibble;
