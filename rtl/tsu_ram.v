@@ -26,14 +26,14 @@ wire write_enable = wen & ~test_mode;
 wire read_clock;
 wire write_clock;
 
-ICGx4_ASAP7_75t_R u_read_icg (
+ICGx4_ASAP7_75t_L u_read_icg (
     .CLK  (clk),
     .ENA  (read_enable),
     .SE   (1'b0),
     .GCLK (read_clock)
 );
 
-ICGx4_ASAP7_75t_R u_write_icg (
+ICGx4_ASAP7_75t_L u_write_icg (
     .CLK  (clk),
     .ENA  (write_enable),
     .SE   (1'b0),
