@@ -109,6 +109,31 @@ proc report_clock_stage {stage} {
     puts $summary [format "%-24s %6.1f ps at %s, %d of %d pins over %s ps" clock_slew_typical $worst $worst_pin \
         $over [llength $clock_pins] $::env(CLOCK_SLEW_LIMIT)]
 
+    # Clock slew at every clock gate, typical corner
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set gate_pins {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                lappend gate_pins $pin
+            }
+        }
+    }
+    foreach pin $gate_pins {
+        set slew [pin_slew $pin typical]
+        if {$slew > $::env(CLOCK_SLEW_LIMIT)} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $summary [format "%-24s %6.1f ps at %s, %d of %d pins over %s ps" clock_slew_gates_typical $worst $worst_pin \
+        $over [llength $gate_pins] $::env(CLOCK_SLEW_LIMIT)]
+
     # Setup at the slow corner, hold at the fast one (the timer gives seconds)
     foreach {check corner} {max slow min fast} {
         set scene [sta::find_scene $corner]

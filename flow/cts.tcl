@@ -133,21 +133,32 @@ puts [format "register leaves on ungated branches: %d, fed at %.1f ps or later" 
     [dict size $leaves] [expr {$usual - $::env(MACRO_LEAF_WINDOW)}]]
 
 # Each macro clock gate is fed from the input of the leaf buffer nearest
-# its macro pin, so that the macro is clocked at the same level as the
-# registers around it, and is placed beside the pin
+# its macro pin, so that the macro is clocked about one gate delay after the
+# registers around it, and is placed beside the pin. Taken by distance
+# alone, one leaf input took 12 gates up to 74 um away and its driver
+# reached 140 ps of slew, so each leaf input feeds a few gates at most.
+set gates_fed {}
 dict for {name gate_and_pin} $macro_gates {
     lassign $gate_and_pin gate iterm
     lassign [$iterm getAvgXY] valid pin_x pin_y
     set best ""
     set best_distance 1e18
     dict for {leaf_net leaf} $leaves {
+        if {[dict exists $gates_fed $leaf_net] && [dict get $gates_fed $leaf_net] >= $::env(MACRO_GATES_PER_LEAF)} {
+            continue
+        }
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $leaf
+            set best_net $leaf_net
         }
     }
+    if {$best eq ""} {
+        error "no register leaf is left to feed [$gate getName]"
+    }
+    dict incr gates_fed $best_net
     [$gate findITerm CLK] connect [[$best findITerm A] getNet]
     $gate setLocation [expr {round($pin_x) - [[$gate getMaster] getWidth]}] [expr {round($pin_y)}]
     $gate setPlacementStatus PLACED
