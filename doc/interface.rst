@@ -422,6 +422,13 @@ During an hclk reset ``hreadyout`` is high and ``hresp`` is OKAY; a transfer
 whose address phase falls in the reset, or in the two hclk cycles after
 ``hresetn`` rises, is ignored and reads 0.
 
+With ``test_mode`` high the synchronizers are bypassed, and each domain's
+reset follows its pin directly. ``test_mode`` must change only while both
+``rst_n`` and ``hresetn`` are low, because the bypass select is not free of
+glitches. In test mode the reset pins must change only while ``clk`` and
+``hclk`` are stopped, because that path is not timed. Both pins are held high
+while the chains shift.
+
 7 Where requests meet
 =====================
 

@@ -55,8 +55,9 @@ port's enable, so a macro port is clocked only in the cycles in which it
 reads or writes. The macro's timing view charges about 2.7 pJ at every edge
 of each clock pin, which with free clocks gave 7.7 mW a macro and 270 mW in
 all. The layout feeds each gate from the input of the register leaf buffer
-nearest its macro pin, so that the macro is clocked at the level of the
-registers around it.
+nearest its macro pin, so that the macro is clocked about one gate delay
+after the registers around it (27 to 62 ps after the port-register mean at
+SS).
 
 2.2 Resets
 ----------
@@ -68,8 +69,9 @@ its D input, because the kit's scan flip-flops have no asynchronous reset.
 The reset outputs are asserted from the first clock edge after the pin falls
 until the second edge after it rises.
 
-Every clock gate is enabled while its domain is in reset, so a stalled stage
-is cleared too. The minimum lengths in the interface document (section 6)
+Every stage clock gate is enabled while its domain is in reset, so a stalled
+stage is cleared too. The macro port gates follow their port enables, which
+are low from the first reset edge. The minimum lengths in the interface document (section 6)
 cover two synchronizer edges, one edge with every gate open, and, for
 ``rst_n``, three ``hclk`` edges so that the bus side always sees a core reset
 (section 10.3).
@@ -642,12 +644,11 @@ The plan's clock tree, a trunk from the north pin to four quadrant taps with
 the stage gates below them, is not built by hand. The tree builder balances
 the branches behind clock gates only when it builds the whole tree itself,
 and the block has 17 stage gates and 70 macro port gates. It builds a tree
-of 543 buffers in up to seven levels from a BUFx12f root at the north pin,
-with 460 leaf buffers. The stage gates are sinks of that tree with subtrees
-of their own, and each macro port gate hangs on the input of the register
-leaf buffer nearest its macro pin, so the macros are clocked at the level of
-their registers. The port registers lie within 22.2 ps of their mean at SS
-(sign-off run, runs record 06).
+of 625 buffers in up to seven levels from a BUFx12f root at the north pin,
+with 523 leaf buffers. The stage gates are sinks of that tree with subtrees
+of their own, and each macro port gate hangs on the input of a register
+leaf buffer near its macro pin, two gates at most to a leaf, so the macros
+are clocked about one gate delay after their registers (section 2.1).
 
 12 Verification
 ===============
@@ -856,7 +857,10 @@ The clock arrival at every port register must lie within 5% of the period
 (35 ps for ``clk``) of the mean, at every corner. The constraints set no slew
 limit on clock paths. The tree is built for at most 60 ps of slew at the
 register and macro clock pins at the typical corner, and the flow reports
-that figure.
+that figure. It also reports the slew at the clock gates' own clock pins,
+which no limit covers. A macro port gate far from its leaf buffer sees up to
+about 80 ps there, which lengthens its enable setup time, and the timing
+checks include that.
 
 14.3 Throughput and latency
 ---------------------------
