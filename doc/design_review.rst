@@ -97,3 +97,36 @@ the specification.
 | R21 | serious  | A framer gap held an unrelated burst's last | Parts of one burst: the finished burst's    | bench runs ``test=gaps``,       |
 |     |          | segment at S7 for 10 cycles.                | part launches on its own.                   | ``test=workload``               |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+
+A third review covered two later changes, the clock gates on the macro ports
+and the reset bypass built from kit cells, by a reviewer who had no part in
+them and worked cases through the RTL, the layout's timing and a
+co-simulation of the old and new RAM wrappers. Its findings follow.
+
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| Id  | Severity | Failing case                                | Fix                                         | Covered by                      |
++=====+==========+=============================================+=============================================+=================================+
+| R22 | moderate | The gated macro ports were clocked 37 to    | LVT gates, 27 to 62 ps late; the remaining  | sign-off slack; flow report     |
+|     |          | 108 ps after the port-register mean at SS,  | gate delay is stated in the specification   | ``macro_clock``                 |
+|     |          | most of it the RVT gate's delay, which      | (2.1).                                      |                                 |
+|     |          | costs hold at every macro input.            |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R23 | minor    | Gates hung on leaf inputs by distance       | At most two gates a leaf input. The slew at | flow report                     |
+|     |          | alone: one leaf input fed 12 gates up to 74 | gate clock pins is reported, 82 ps worst at | ``clock_slew_gates``            |
+|     |          | um away, and its driver reached 140 ps of   | TT, with no limit on it.                    |                                 |
+|     |          | slew.                                       |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R24 | minor    | The specification said every clock gate     | Reworded. Their enables are low from the    | bench run ``test=resets``;      |
+|     |          | opens in reset, which the macro port gates  | first reset edge, so nothing changes.       | reset check                     |
+|     |          | do not.                                     |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R25 | minor    | The reset bypass select has no consensus    | test_mode changes only while both resets    | bench run ``test=resets``       |
+|     |          | term: a test_mode edge with both inputs     | are low (interface 6); the bench follows    |                                 |
+|     |          | high can pulse every synchronous reset.     | the rule.                                   |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R26 | minor    | In test mode the path from the reset pins   | The reset pins change in test mode only     | none; a rule for the tester     |
+|     |          | is timed in no mode.                        | with the clocks stopped (interface 6).      |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R27 | none     | Layout repair merged the two bypass         | Kept: the function is unchanged.            | crossings, rtl and equiv checks |
+|     |          | inverters into one cell.                    |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
