@@ -45,6 +45,10 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 06 | macro clock gates    | 88e2308    | detailed route | +14.9  | +4.1  | 6 (0)    | 0          | 55.1%  | 75,700 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 06 | second sign-off      | f8a768c    | sign-off       | +19.3  | +3.9  | 6 (0)    | 0          | 55.1%  | 75,700 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 07 | frozen RTL sign-off  | cea0197    | sign-off       | +24.9  | +4.4  | 3 (0)    | 0          | 54.8%  | 74,263 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -60,7 +64,11 @@ The bench runs on the RTL are listed below.
 +----+----------------------+------------+------------------------------------------------------+
 | 06 | bench, gated macros  | f5a9b38    | 10 of 10 runs pass, latency 16, traffic 470.0 Gb/s   |
 +----+----------------------+------------+------------------------------------------------------+
+| 07 | bench, new cases     | 4925028    | forms run fails (truncated IPv4 edited)              |
++----+----------------------+------------+------------------------------------------------------+
+| 07 | bench, parser fix    | 5e00b73    | 10 of 10 runs pass, latency 16, traffic 470 Gb/s     |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
-04-latency-behind-releases, 05-full-flow-d4df1d8 and
-06-routing-and-first-signoff.
+04-latency-behind-releases, 05-full-flow-d4df1d8,
+06-routing-and-first-signoff and 07-late-fixes-and-second-signoff.

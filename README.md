@@ -12,7 +12,7 @@ burst waits in a hold buffer of 32 RAM macros and leaves directly ahead of
 that burst. Three RAM macros hold per-channel context. Configuration and
 counters sit behind AHB-Lite.
 
-![Routed layout at f8a768c: context macros in the west column, hold arrays north and south, segment pins on the west and east edges](doc/layout.png)
+![Routed layout at cea0197: context macros in the west column, hold arrays north and south, segment pins on the west and east edges](doc/layout.png)
 
 The block is one level (`tsu`), so flat timing across a hierarchy does not
 apply. Revision A is routed, streamed to GDS and through the whole sign-off
@@ -23,32 +23,32 @@ not started.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on commit f8a768c (runs/, record 06)
+Figures are from the whole sign-off run on commit cea0197 (runs/, record 07)
 unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +19.3 ps (func, SS) | sign-off |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +3.9 ps (func, FF) | sign-off |
-| Skew at port registers, clk | 5% of the period (35.5 ps) | 22.2 ps at SS | sign-off |
-| Clock slew at clock pins, TT | 60 ps | 36.9 ps | sign-off |
-| Static IR drop | 3% per rail | 1.25% VDD, 1.32% VSS | sign-off |
-| Power, workload run, TT | | 127 mW | sign-off |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +24.9 ps (func, SS) | sign-off |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +4.4 ps (func, FF) | sign-off |
+| Skew at port registers, clk | 5% of the period (35.5 ps) | 10.7 ps at SS | sign-off |
+| Clock slew at register and macro clock pins, TT | 60 ps | 35.5 ps | sign-off |
+| Static IR drop | 3% per rail | 1.21% VDD, 1.42% VSS | sign-off |
+| Power, workload run, TT | | 127.3 mW | sign-off |
 | Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | sign-off |
 | Latency of an unheld burst | <= 15 cycles | **16** (behind releases) | sign-off, open |
 | Router violations, DRC, LVS | 0 | 0, 0, 0 | sign-off |
-| Utilization | 60% | 55.1% | own check, 6_final |
-| SLVT share | <= 25% | 1.8% | own check, 6_final |
+| Utilization | 60% | 54.8% | own check, 6_final |
+| SLVT share | <= 25% | 4.9% | own check, 6_final |
 | Outline | 1.5:1 | 164.268 x 246.24 um (1.499:1), 40,449 um2 | sign-off goals |
-| Cells | <= 156,000 | 54,432 synthesized, 75,700 placed with taps and repair | sign-off, flow |
+| Cells | <= 156,000 | 53,577 synthesized, 74,263 placed with repair (taps aside) | sign-off, flow |
 | Routing layers | M1 to M7, M8 and M9 power | signals M2 to M7, straps M8 and M9 | sign-off |
-| Coverage | 90% lines and branches | passes | sign-off |
-| Mutants | 85% and 70% | passes | sign-off |
+| Coverage | 90% lines and branches | 100% (1,156 lines, 598 branches) | sign-off |
+| Mutants | 85% and 70% | 27 of 30, 19 of 20 | sign-off |
 | Gate-level bench | synthesized and final netlist | 20 of 20 runs pass | sign-off |
 
 ## What is closed and what is open
 
-Closed at f8a768c:
+Closed at cea0197:
 
 * the specification, interface document and review table (doc/);
 * two Murphi models of the hold buffer and the context forwarding (`make model`, no error);
@@ -58,6 +58,7 @@ Closed at f8a768c:
 * synthesis, floorplan, power grid, scan stitching, placement, clock tree, global and detailed routing, fill and GDS;
 * hand-off views from `make views`: a timing model for each corner (slow, fast, typical), each written in a session of its own from constraints without input drivers, the abstract LEF, the netlist, the parasitics and the SDC;
 * the whole sign-off run with every check but the latency goal passing;
+* a parser defect that the bench's truncation cases found (a packet cut inside its correctionField was edited), fixed (runs, record 07);
 * own checks on the final layout: 16 floorplan, scan, utilization and SLVT checks, a scan shift through all eight chains of the final netlist, a four-state reset simulation, and skew and slew at the port registers.
 
 Open, listed in signoff/pending with its figure:
@@ -67,8 +68,11 @@ Open, listed in signoff/pending with its figure:
 Known weak points:
 
 * The layout uses a copy of the kit's RAM abstract whose M4 supply stripes end at the abstract's own M4 obstruction, 0.076 um clear of the signal pins. The kit's view leaves 0.024 um, which no wire on a pin can meet. The macro's supplier must confirm the moved stripes.
-* Global routing leaves 6 gcell edges over the held-back share of tracks, none over the physical tracks; detailed routing is clean.
-* Hold margin at sign-off is 3.9 ps at FF.
+* Global routing leaves 3 gcell edges over the held-back share of tracks, none over the physical tracks; detailed routing is clean.
+* Hold margin at sign-off is 4.4 ps at FF.
+* The macros are clocked 27 to 62 ps after the port-register mean at SS (one clock gate delay), and far macro port gates see up to 82 ps of clock slew at TT, which no limit covers.
+* Four mutants survive (10, 13, 17 and 107 of the draw); no input was found that makes them change an output, but that is not proved.
+* The reset pins in test mode are timed in no mode; the interface asks the tester to change them only with the clocks stopped.
 * The constraints set no slew limit on clock paths, so the per-corner slew check at every tree pin does not apply; the flow reports clock-pin slew at TT.
 * The hand-off views have not been read by a top level.
 
@@ -96,4 +100,6 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 
 `make ci` runs the flow from synthesis to GDS, the own checks and the whole
-sign-off.
+sign-off. On a clean clone of commit 4da3bd2 it took 36 minutes on this
+machine (8 threads), 31 of them in the sign-off run, and ended with 14
+steps passed and the sign-off open on the latency goal.
