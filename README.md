@@ -100,6 +100,6 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 
 `make ci` runs the flow from synthesis to GDS, the own checks and the whole
-sign-off. On a clean clone of commit 4da3bd2 it took 36 minutes on this
-machine (8 threads), 31 of them in the sign-off run, and ended with 14
+sign-off. On a clean clone of commit b6e4c7d it took 35 minutes on this
+machine (8 threads), most of them in the sign-off run, and ended with 14
 steps passed and the sign-off open on the latency goal.
