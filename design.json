@@ -65,6 +65,7 @@
       "+test=gaps",
       "+test=errors",
       "+test=pairs",
+      "+test=edge",
       "+test=registers",
       "+test=resets",
       "+test=crossing",

@@ -1757,6 +1757,75 @@ def run_pairs():
     return run
 
 
+def run_edge():
+    run = Run("edge", 1313, RUN_LATENCY)
+    rng = run.rng
+    start(run, cal=0x0000000000001000)
+    channels = rng.sample(range(CHANNELS), 80)
+    held_channels = channels[:40]
+    other_channels = channels[40:]
+    count = {"pairs": 0, "bursts": 0}
+
+    def position():
+        return 8 * run.segments + len(run.words)
+
+    def filler(words):
+        channel = other_channels[count["bursts"] % len(other_channels)]
+        count["bursts"] += 1
+        frame = plain_frame(rng, 8 * words - rng.randrange(8), "random")
+        run.packet(channel, frame, [words])
+
+    def pair(words):
+        channel = held_channels[count["pairs"] % len(held_channels)]
+        count["pairs"] += 1
+        frame, sizes = held_frame(run, count["pairs"] % 2 == 1, words, 8)
+        return run.bursts_of(channel, frame, sizes)
+
+    # Second bursts 6 + c cycles apart at the framer's full rate, c = 3, the
+    # open word moving one position a pair, or held at position 0
+    def spaced(words, pairs, at_zero=False):
+        last = None
+        for number in range(pairs):
+            items = pair(words)
+            run.send(items[0])
+            if last is not None:
+                span = 8 * 9 + number % 8
+                if at_zero:
+                    span = 8 * 9 + (-(last + 8 * 9)) % 8
+                left = span - 9 - (words + 1)
+                while left >= 18:
+                    filler(8)
+                    left -= 9
+                filler(left - 1)
+            else:
+                filler(8)
+            last = position()
+            run.send(items[1])
+
+    # Pairs back to back, their second bursts 6 + c cycles apart through
+    # idle framer cycles ahead of each held burst
+    def idle_spaced(words, pairs):
+        for number in range(pairs):
+            items = pair(words)
+            run.end_segment()
+            if number:
+                run.gap(9 - (9 + words + 1 + 7) // 8)
+            run.send(items[0])
+            run.send(items[1])
+
+    # each group starts 9 idle cycles after the last
+    groups = ((spaced, 14, 16), (spaced, 15, 16), (lambda *args: spaced(*args, at_zero=True), 22, 8),
+              (idle_spaced, 14, 8), (idle_spaced, 15, 8))
+    for group, words, pairs in groups:
+        group(words, pairs)
+        run.flush()
+        run.gap(9)
+    for _ in range(8):
+        filler(8)
+    finish(run)
+    return run
+
+
 def run_registers():
     run = Run("registers", 808)
     rng = run.rng
@@ -2088,6 +2157,7 @@ RUNS = {
     "gaps":       run_gaps,
     "errors":     run_errors,
     "pairs":      run_pairs,
+    "edge":       run_edge,
     "registers":  run_registers,
     "resets":     run_resets,
     "crossing":   run_crossing,
