@@ -255,13 +255,19 @@ to the east register, less every cycle from t + 2 to c in which the gearbox
 withheld a slot (``tx_ready`` low 8 cycles before), are at most 15. Waits for a
 release (section 4.3) count.
 
-The unit meets this bound when at most one release of a held burst of up to
-14 words falls in a burst's interval. A release takes launch cycles from
-every segment behind it inside the unit, so each further release in the
-interval, each further eight words of a longer held burst, and the extra
-cycle of two held first bursts in one segment add to the latency. Bursts
-behind such stacked releases can take 16 to 18 cycles, which is outside the
-bound and listed as open.
+The unit meets this bound where the traffic meets two conditions, derived in
+section 14.3 of the Tabora-TSU specification. Every release costs 3 cycles at
+most, which holds for held bursts of up to 15 data words, and for 16 to 22
+words only at the positions of the next burst's control word given there.
+The framer transfers the control word that opens a pair's second burst (the
+next burst of a channel whose last burst was held) 7 cycles or more after
+the one that opened the previous pair's second burst, idle cycles included.
+A release takes launch cycles from every segment behind it inside the unit,
+so where two releases come closer, or a longer held burst is released, the
+cycles add up. Bursts behind such stacked releases took up to 20 cycles in
+the bench, which is outside the bound and listed as open. The threshold of
+revision B (section 8.3) does not change this for the bursts already in the
+unit.
 
 3.4 Time stamps
 ---------------

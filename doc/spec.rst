@@ -1343,6 +1343,38 @@ stands in the pending list of the sign-off configuration. At SLOTS = 2
 (commit ea5b4d2) the workload run's largest latency is 15 cycles, and the
 pairs and context runs reach 20 and 19 cycles (runs, record 09).
 
+The bound is therefore a condition on the traffic. At the framer's full rate,
+with the gearbox ready in every cycle, every release segment takes an east
+port slot that an input segment needed, so the cycles of releases that fall
+close together add up on the parts in the front, and no pipeline depth keeps
+every unheld burst within 15 cycles without backpressure. The 12-cycle path
+leaves 3 cycles. Revision A keeps the bound where the traffic meets both
+conditions below, in which c is a release's cost from the table above, r or
+1 + r.
+
+* Every release costs 3 cycles at most. This holds for held bursts of 8 to 15
+  words in every position, and for 16 to 22 words only where the table gives
+  r.
+* A pair's second burst arrives 7 cycles or more after the previous pair's
+  second burst, idle framer cycles included. A part reaches S7 six cycles
+  after it arrives. In the first cycle of a release S6 stalls and S5 fills,
+  and from then on the S5 rule of 4.6 keeps later segments at the framer
+  until a gap has emptied S5. A burst that arrives 7 cycles or more after the
+  previous pair's burst therefore meets its own pair's release alone. At the
+  full rate this is 56 word positions between the two bursts' control words.
+  A framer that sends two pairs closer must leave the missing cycles idle.
+
+The conditions rest on the argument above and on the edge run, which sends
+pairs at exactly this spacing, at the full rate and with idle cycles between
+back-to-back pairs, with held bursts of 14 and 15 words at every position of
+the second burst's control word and of 22 words at position 0. It passes
+with a largest latency of 15 cycles. The same run with the pairs 6 cycles
+apart failed at 18 cycles on 26 bursts. Neither condition is proved for
+every arrangement of the traffic. A framer that cannot keep to them can use
+revision B's threshold, which takes framer cycles for releases (16.1), but
+the threshold runs there show that this does not restore the bound for the
+bursts already in the unit.
+
 14.4 Size
 ---------
 
@@ -1440,7 +1472,43 @@ Revision B cannot bring a release forward. It charges the release's cycles to
 the framer as they are spent, so that the front does not fill up behind the
 releases while many entries are held. Parts that are already in the front when
 a release starts still wait for it, so the latency bound of section 14.3 holds
-for revision B as derived there.
+for revision B as derived there, with the same conditions on the traffic.
+
+The context and pairs runs were made again on revision B with HELD_THRESHOLD
+written before traffic, at 0, so that every release takes its framer cycles,
+and at 1 (16.2). The table gives what the bench measured on revision B's RTL
+(bench of commit bb10097).
+
++----------------+------------------+----------------------+-----------------+--------------+
+| Run            | Release segments | rx_ready low for     | Largest latency | Bursts over  |
+|                | taking a cycle   | revision A's reasons |                 | 15 cycles    |
++================+==================+======================+=================+==============+
+| context, reset | 0 of 1,392       | 837                  | 19              | 325 of 2,782 |
++----------------+------------------+----------------------+-----------------+--------------+
+| context, 1     | 206 of 1,392     | 737                  | 19              | 330 of 2,782 |
++----------------+------------------+----------------------+-----------------+--------------+
+| context, 0     | 1,392 of 1,392   | 583                  | 19              | 338 of 2,782 |
++----------------+------------------+----------------------+-----------------+--------------+
+| pairs, reset   | 0 of 24          | 29                   | 20              | 25 of 650    |
++----------------+------------------+----------------------+-----------------+--------------+
+| pairs, 1       | 8 of 24          | 21                   | 20              | 23 of 650    |
++----------------+------------------+----------------------+-----------------+--------------+
+| pairs, 0       | 24 of 24         | 13                   | 20              | 18 of 650    |
++----------------+------------------+----------------------+-----------------+--------------+
+
+The threshold does what it is for. Each release segment above it takes its
+framer cycle as it launches, and the cycles in which the full front lowers
+``rx_ready`` later, for revision A's reasons, fall from 837 to 583 in the
+context run at 0. It does not keep the latency bound under stacked releases.
+The framer cycle comes two cycles after the launch, and the bursts that miss
+the bound are those already in the front when the second of two close
+releases starts, so the threshold cannot shorten their waits. The largest
+latencies stay at 19 and 20 cycles. The number of late bursts changes (325 to
+338 in the context run, 25 to 18 in the pairs run at 0), since the taken
+cycles move the later traffic against the releases, which is reasoned and
+not traced. Every late burst in these runs had a release while it was in the
+unit, and each run stands in the pending list of revision B's sign-off
+configuration.
 
 16.2 Registers
 --------------
@@ -1470,6 +1538,11 @@ bits. The threshold also has eight bits, so that it can hold a value that no
 count exceeds. Its reset value, 128, is the smallest such value, and every value
 from 128 to 255 leaves the block as revision A. At 0 every release takes framer
 cycles, because the count includes the entry being released (16.3).
+
+A threshold of 1 charges only the releases that see another held burst in the
+count. Such a release has another release still to come, which is the case in
+which releases can stack (14.3), while a release that is alone in the count
+takes no framer cycle. The threshold runs use 0 and 1 (16.1).
 
 16.3 Held count
 ---------------
