@@ -1405,8 +1405,10 @@ SLOTS = 2. SLOTS = 2 is nearer, and the block is built at that value. Its
 synthesized count is 11% under the expectation, and the planned size is
 therefore corrected to about 70,000 cells after synthesis and about 83,000
 placed cells without taps. The frozen RTL of b5086c1 synthesizes to 70,628
-cells and routes to 96,415, of which 12,239 are taps (runs, record 11). No logic was added or removed to meet the
-expectation.
+cells with the 35 RAM macros, which the synthesis report counts, and 70,593
+without them, which is the sign-off's figure ``synth_cells``. It routes to
+96,415 cells, of which 12,239 are taps (runs, record 11). No logic was added
+or removed to meet the expectation.
 
 15 RTL freeze
 =============

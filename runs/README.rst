@@ -108,11 +108,17 @@ The bench runs on the RTL are listed below.
 | 10 | mutants, new cases   | 1b98615    | 28 of 30 and 19 of 20 mutants caught, survivors 14,  |
 |    |                      |            | 24 and 109                                           |
 +----+----------------------+------------+------------------------------------------------------+
+| 15 | edge run             | bb10097    | passes at 15 cycles, 0 of 307 bursts over; with the  |
+|    |                      |            | pairs 6 cycles apart (scratch copy) 18 cycles        |
++----+----------------------+------------+------------------------------------------------------+
+| 15 | threshold runs,      | bb10097    | context 19 cycles at 0 and 1 (338 and 330 bursts     |
+|    | revision B           |            | over), pairs 20 (18 and 23 over)                     |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,
 06-routing-and-first-signoff, 07-late-fixes-and-second-signoff,
 08-latency-bound-and-minimum-bursts, 09-slots-two, 10-surviving-mutants,
-11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b and
-14-release-1.0. In the ECO rows, a partial sign-off ran only the checks that
+11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
+14-release-1.0 and 15-latency-condition. In the ECO rows, a partial sign-off ran only the checks that
 its record names, and the cells are counted with taps from the stage's report.
