@@ -1,7 +1,13 @@
 # Tabora-TSU
 
-**Release 1.0 is commit 6ff4455.** Neither revision is signed off: both
-sign-off runs of the release leave the items below open.
+**Release 1.0.1** adds the limits' outline area goal, revision B's context
+and pairs runs at two thresholds, the latency bound stated as a condition on
+the framer's traffic, and a bench run at the edge of that condition. Its
+figures come from one `make signoff` on a clean checkout of the release
+commit, recorded in runs/ once made. Until then the sign-off figures below
+are those of release 1.0 (commit 6ff4455, runs/ record 14), whose RTL, layout
+scripts and ECO stage the release leaves unchanged. Neither revision is
+signed off.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -27,8 +33,10 @@ is the latency bound under stacked releases, with the checks that depend on
 every bench run passing. Revision B, which adds a held-entry threshold, is built
 as an ECO on revision A's routed database. Its sign-off in the release run ended
 **SIGNOFF FAIL** on one item alone, the record check, because runs/signoff.csv
-held no figures for revision B yet. They are now recorded from that run. Every
-other check of revision B passed or stood open as listed. CI passed on a clean
+held no figures for revision B yet. The sign-off command has since recorded
+them itself (`--record` on the checks that make them, on the same layout),
+which left runs/signoff.csv unchanged.
+Every other check of revision B passed or stood open as listed. CI passed on a clean
 clone of 6ff4455, and one `make signoff` on a fresh checkout of it made the
 figures below (runs/, record 14). The RTL freeze is b5086c1, with the outline of
 the specification, section 15.
@@ -49,13 +57,13 @@ run. Revision B's figures come from the same run.
 | Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS (estimate, typical RAM view) | 1.23% VDD, 1.58% VSS | sign-off |
 | Power, workload run, TT | | 133.2 mW (estimate) | 133.1 mW | sign-off |
 | Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | sign-off |
-| Latency of an unheld burst | <= 15 cycles | 15 in the workload run; **19** (context) and **20** (pairs) under stacked releases | same | sign-off, open |
+| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | sign-off, open; bench of bb10097 |
 | 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | bench |
 | Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
 | Utilization | 60% | 59.3% | 59.3% | own check |
 | SLVT share | <= 25% | 3.8% | 3.9% | own check |
 | Outline | 1.5:1 | 168.588 x 252.72 um (1.499:1) | same | sign-off goals |
-| Cells | about 78,000 expected | 70,628 synthesized, 96,415 placed (12,239 taps) | 96,464 placed | sign-off, flow |
+| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | sign-off (`synth_cells`, placed cells), flow |
 | ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | own check |
 | ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | own check |
 | Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | sign-off, own check |
@@ -95,18 +103,28 @@ Open, each listed in signoff/pending with its figure:
   the 12-cycle path leaves (specification 14.3). The attempts made were
   SLOTS = 2, which removes the split cycle; release sharing of a segment with
   a waiting slot; and releases that start from S6. Meeting the bound in these
-  cases needs backpressure on the framer, which is what revision B adds.
+  cases needs the traffic to keep to a condition: every release costs 3
+  cycles at most, and a pair's second burst arrives 7 cycles or more after
+  the previous pair's (specification 14.3, integration notes 3.3). The edge
+  run holds pairs at exactly that spacing and passes at 15 cycles. Revision
+  B's threshold takes framer cycles for releases but does not restore the
+  bound for bursts already in the unit: its context and pairs runs at
+  thresholds 0 and 1 still reach 19 and 20 cycles (338 and 330, 18 and 23
+  late bursts), listed as misses of revision B (runs/ record 15).
 * Coverage and mutants: sign-off measures them only when every bench run
   passes, so they stand open. On the nine passing runs, `make
   function-passing` gives the figures in the table; the survivors 14, 24 and
   109 were shown to leave the east port unchanged in every run, which is not
   a proof (runs/ record 10).
-* Revision B's equivalence check in sign-off leaves one register, `u_back.u_tx.s12_term[185]`, undecided in its SAT step, a CRC24 term that the ECO does not touch. The row starts with 'tool:'. `make eco-checks` proves the routed netlist equal to revision B's synthesized netlist register by register, and that netlist equal to the patched RTL.
-* Revision B's record check failed in the release run for want of recorded
-  figures. They are now in runs/signoff.csv, taken from that run's report,
-  and no later whole run has checked them.
-* At SLOTS = 1, the forms, context and pairs runs fail on latency (16, 20
-  and 20 cycles), and the workload run at 16.
+* Revision B's equivalence check in sign-off leaves one register,
+  `u_back.u_tx.s12_term[185]`, undecided in its SAT step. The routed netlist
+  keeps revision A's CRC24 tree, which the ECO does not touch, while the
+  netlist it is compared with is revision B's own synthesis, which built the
+  same XOR function in another structure. The row starts with 'tool:'. `make
+  eco-checks` proves the routed netlist equal to revision B's synthesized
+  netlist register by register, and that netlist equal to the patched RTL.
+* At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
+  20, 20 and 17 cycles), and the workload run at 16.
 
 Known weak points:
 
