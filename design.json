@@ -62,13 +62,10 @@
       "+test=forms",
       "+test=hold",
       "+test=context",
-      "+test=gaps",
-      "+test=errors",
       "+test=pairs",
       "+test=edge",
       "+test=registers",
       "+test=resets",
-      "+test=crossing",
       "+test=throughput"
     ]
   },

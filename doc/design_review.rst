@@ -24,7 +24,7 @@ the specification.
 |     |          | channel's last write lands and is parsed    |                                             |                                 |
 |     |          | from stale state.                           |                                             |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R2  | serious  | A framer gap inside a burst lets its first  | Elastic front; a first part waits at S7     | bench runs ``test=gaps``,       |
+| R2  | serious  | A framer gap inside a burst lets its first  | Elastic front; a first part waits at S7     | bench runs ``test=edge``,       |
 |     |          | segment pass the divert point before the    | for its burst's record, decided from what   | ``test=hold``                   |
 |     |          | hold decision, or splits a correctionField  | has reached S3 (specification 4.5).         |                                 |
 |     |          | across segments without the carry.          |                                             |                                 |
@@ -34,7 +34,7 @@ the specification.
 |     |          |                                             | burst has been written (specification 8.3). |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 | R4  | serious  | A Sync with its correctionField one segment | Residence runs from the first data word's   | bench runs ``test=forms``,      |
-|     |          | after the first data word took the edited   | arrival to its launch (interface 3.4).      | ``test=gaps``                   |
+|     |          | after the first data word took the edited   | arrival to its launch (interface 3.4).      | ``test=edge``                   |
 |     |          | segment's exit time.                        |                                             |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 | R5  | serious  | A held burst needed idle slots that         | One entry a channel; the channel's next     | bench run ``test=workload``     |
@@ -46,7 +46,7 @@ the specification.
 |     |          | stayed unknown at power-up; stale context   | flop, open flags cleared by a core reset    | four-state reset check          |
 |     |          | after a core-only reset.                    | (specification 2.2, 6.3).                   |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R7  | serious  | A CRC24 error found at S4 was lost, and the | The check result travels with the burst and | bench run ``test=errors``       |
+| R7  | serious  | A CRC24 error found at S4 was lost, and the | The check result travels with the burst and | bench run ``test=hold``         |
 |     |          | regenerated CRC24 was valid.                | into the hold buffer's record; the output   |                                 |
 |     |          |                                             | CRC24 is complemented.                      |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
@@ -91,10 +91,10 @@ the specification.
 | R19 | moderate | Two 64-byte held bursts meeting in one      | Cannot occur with one burst a part, and     | hold model                      |
 |     |          | segment needed two addresses in one bank.   | each macro has its own enable.              |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R20 | serious  | A release in a mid-burst gap cut a live     | A release runs only ahead of a new burst,   | bench run ``test=errors``       |
+| R20 | serious  | A release in a mid-burst gap cut a live     | A release runs only ahead of a new burst,   | bench run ``test=hold``         |
 |     |          | burst before its CRC24 was checked.         | with no output burst open.                  |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R21 | serious  | A framer gap held an unrelated burst's last | Parts of one burst: the finished burst's    | bench runs ``test=gaps``,       |
+| R21 | serious  | A framer gap held an unrelated burst's last | Parts of one burst: the finished burst's    | bench runs ``test=edge``,       |
 |     |          | segment at S7 for 10 cycles.                | part launches on its own.                   | ``test=workload``               |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 
@@ -158,7 +158,7 @@ cycle. Its findings follow.
 |     |          | and at S4; at S4, 64-byte bursts lose one   |                                             |                                 |
 |     |          | cycle in nine.                              |                                             |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| S4  | moderate | The CRC24 compare stood at S4 in one        | One stage for the compare, and the held     | bench run ``test=errors``       |
+| S4  | moderate | The CRC24 compare stood at S4 in one        | One stage for the compare, and the held     | bench run ``test=hold``         |
 |     |          | section and at S3 in another; at S4 a held  | burst's error flag reaches the context      |                                 |
 |     |          | burst's error flag misses the context write | write in every forwarding case (5.3, 6.2).  |                                 |
 |     |          | and its release leaves with a good CRC24.   |                                             |                                 |
@@ -167,10 +167,10 @@ cycle. Its findings follow.
 |     |          | word at position 0 that ends one burst and  | control word that ends an earlier burst, at | ``test=context``                |
 |     |          | starts the next.                            | any position (4.2).                         |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| S6  | minor    | Two wrong control words in one segment      | CRC_ERRORS takes a count of 0 to 8 a cycle  | bench run ``test=errors``       |
+| S6  | minor    | Two wrong control words in one segment      | CRC_ERRORS takes a count of 0 to 8 a cycle  | bench run ``test=hold``         |
 |     |          | counted once in CRC_ERRORS.                 | (10.1).                                     |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| S7  | minor    | A held failed burst's lone close word at    | The release shares its first segment only   | bench run ``test=errors``       |
+| S7  | minor    | A held failed burst's lone close word at    | The release shares its first segment only   | bench run ``test=hold``         |
 |     |          | position 0 left with the release's first    | with a launched close word (8.3).           |                                 |
 |     |          | segment, which then closed a burst that was |                                             |                                 |
 |     |          | never opened at the output.                 |                                             |                                 |

@@ -1024,59 +1024,63 @@ reference model decides from the input stream which packets are event
 messages, where their fields lie, which bursts are held and what the counters
 read. The bench drives the ports only, takes t_arr and t_dep from the time bus
 it drives, and checks at the east port every data word, edit, control word
-and CRC24, the ready latency and the counters. Its eleven runs are below.
+and CRC24, the ready latency and the counters. The sign-off command takes
+twelve runs at most from one bench, so three runs carry a second part, which
+starts after both resets with its own random numbers and is the traffic of
+the earlier run of its name. Its nine runs are below.
 
-+------------+------------------------------------------------------------------+
-| Run        | Covers                                                           |
-+============+==================================================================+
-| workload   | 470 Gb/s offered on 24 channels, 64, 594 and 1518-byte frames in |
-|            | 256-byte bursts, 7% event messages, 2% held, tx_ready pauses,    |
-|            | framer gaps; prints ``FIGURE traffic_gbps`` and                  |
-|            | ``FIGURE latency_cycles``                                        |
-+------------+------------------------------------------------------------------+
-| forms      | every form and event type, look-alikes, all control word         |
-|            | positions, carries and borrows, CAL of both signs, EDIT off,     |
-|            | IPv6 first bursts of 32 words opened alone at position 7, whose  |
-|            | closing word five segments on decides the trailer in word 31     |
-+------------+------------------------------------------------------------------+
-| hold       | held first bursts of 8 to 32 words, next burst at every distance,|
-|            | new packet, CRC24 error, not an event, trailer beyond reach,     |
-|            | next burst that never comes                                      |
-+------------+------------------------------------------------------------------+
-| context    | 1 to 4 channels in round robin with 64-byte bursts, all eight    |
-|            | control word phases, the sequence of each context model failure  |
-|            | (12.1) behind 0, 2 or 3 segments of other traffic, with tx_ready |
-|            | low over swept windows                                           |
-+------------+------------------------------------------------------------------+
-| gaps       | framer gaps of 0 to 8 cycles at every segment boundary,          |
-|            | tx_ready pauses of 1 to 8 cycles                                 |
-+------------+------------------------------------------------------------------+
-| errors     | single-bit errors in unheld, held and pair bursts and in control |
-|            | words, failed held bursts whose next burst opens in the same or  |
-|            | the next segment, a failed held burst closed at position 0 by    |
-|            | the word that opens another channel's pair, two to eight wrong   |
-|            | control words in one segment                                     |
-+------------+------------------------------------------------------------------+
-| pairs      | segments holding two bursts back to back, releases stacked at    |
-|            | the framer's full rate: two pairs in consecutive segments, two   |
-|            | held bursts in one segment followed by a pair, held bursts of 16 |
-|            | and 32 words whose pair opens at position 1                      |
-+------------+------------------------------------------------------------------+
-| registers  | every register, sizes, pipelined and waited transfers, counters  |
-+------------+------------------------------------------------------------------+
-| resets     | each reset alone in mid-traffic and together, at minimum length, |
-|            | from a random state, access in the first cycle after             |
-+------------+------------------------------------------------------------------+
-| crossing   | each reset at minimum length in every cycle of a write and a     |
-|            | read crossing                                                    |
-+------------+------------------------------------------------------------------+
-| throughput | 64-byte bursts back to back at the framer's full rate on six     |
-|            | channels, a burst boundary at every segment position, event      |
-|            | messages without holds; prints ``NOTE throughput_gbps`` and      |
-|            | fails below the rate of section 14.3 for the SLOTS value built   |
-+------------+------------------------------------------------------------------+
++------------+--------------------------------------------------------------------+
+| Run        | Covers                                                             |
++============+====================================================================+
+| workload   | 470 Gb/s offered on 24 channels, 64, 594 and 1518-byte frames in   |
+|            | 256-byte bursts, 7% event messages, 2% held, tx_ready pauses,      |
+|            | framer gaps; prints ``FIGURE traffic_gbps`` and                    |
+|            | ``FIGURE latency_cycles``                                          |
++------------+--------------------------------------------------------------------+
+| forms      | every form and event type, look-alikes, all control word           |
+|            | positions, carries and borrows, CAL of both signs, EDIT off,       |
+|            | IPv6 first bursts of 32 words opened alone at position 7, whose    |
+|            | closing word five segments on decides the trailer in word 31       |
++------------+--------------------------------------------------------------------+
+| hold       | held first bursts of 8 to 32 words, next burst at every distance,  |
+|            | new packet, CRC24 error, not an event, trailer beyond reach,       |
+|            | next burst that never comes; then, as a second part, single-bit    |
+|            | errors in unheld, held and pair bursts and in control words,       |
+|            | failed held bursts whose next burst opens in the same or the next  |
+|            | segment, a failed held burst closed at position 0 by the word that |
+|            | opens another channel's pair, two to eight wrong control words in  |
+|            | one segment                                                        |
++------------+--------------------------------------------------------------------+
+| context    | 1 to 4 channels in round robin with 64-byte bursts, all eight      |
+|            | control word phases, the sequence of each context model failure    |
+|            | (12.1) behind 0, 2 or 3 segments of other traffic, with tx_ready   |
+|            | low over swept windows                                             |
++------------+--------------------------------------------------------------------+
+| pairs      | segments holding two bursts back to back, releases stacked at      |
+|            | the framer's full rate: two pairs in consecutive segments, two     |
+|            | held bursts in one segment followed by a pair, held bursts of 16   |
+|            | and 32 words whose pair opens at position 1                        |
++------------+--------------------------------------------------------------------+
+| edge       | pairs at the limit of the latency condition of 14.3, their         |
+|            | second bursts 7 cycles apart, at the full rate and through idle    |
+|            | cycles, held bursts of 14, 15 and 22 words; then, as a second      |
+|            | part, framer gaps of 0 to 8 cycles at every segment boundary and   |
+|            | tx_ready pauses of 1 to 8 cycles                                   |
++------------+--------------------------------------------------------------------+
+| registers  | each reset at minimum length in every cycle of a write and a       |
+|            | read crossing; then, as a second part, every register, sizes,      |
+|            | pipelined and waited transfers, counters                           |
++------------+--------------------------------------------------------------------+
+| resets     | each reset alone in mid-traffic and together, at minimum length,   |
+|            | from a random state, access in the first cycle after               |
++------------+--------------------------------------------------------------------+
+| throughput | 64-byte bursts back to back at the framer's full rate on six       |
+|            | channels, a burst boundary at every segment position, event        |
+|            | messages without holds; prints ``NOTE throughput_gbps`` and        |
+|            | fails below the rate of section 14.3 for the SLOTS value built     |
++------------+--------------------------------------------------------------------+
 
-The runs workload, forms, context, gaps, pairs and throughput check latency.
+The runs workload, forms, context, pairs, edge and throughput check latency.
 In them every unheld burst whose latency exceeds the bound of section 3.3 of
 the interface document fails the run, bursts behind a release included. The
 other runs report their largest latency only. Every run fails at once when
@@ -1509,7 +1513,12 @@ latencies stay at 19 and 20 cycles. The number of late bursts changes (325 to
 338 in the context run, 25 to 18 in the pairs run at 0), since the taken
 cycles move the later traffic against the releases, which is reasoned and
 not traced. Every late burst in these runs had a release while it was in the
-unit, and each run stands in the pending list of revision B's sign-off
+unit. Because the sign-off bench takes twelve runs at most, revision B's bench
+carries the four as the parts of one run, stacked, each part after both
+resets. Its parts gave 338, 342, 18 and 23 late bursts at the same largest
+latencies (runs, record 15), the
+second context part differing from the run of its own because it starts from
+the resets. The run stands in the pending list of revision B's sign-off
 configuration.
 
 16.2 Registers

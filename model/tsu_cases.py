@@ -646,6 +646,26 @@ def start(run, cal=0, edit=1):
     run.sync()
 
 
+def continue_run(run, name, seed, flags=0):
+    """A run of its own, or the next part of a run after both resets, with the
+    part's own random numbers so that its traffic is that of the run alone."""
+    if run is None:
+        return Run(name, seed, flags)
+    if not run.lane_a and not run.lane_b:
+        run.rng = random.Random(seed)
+        run.flags |= flags
+        return run
+    run.quiesce()
+    run.tx_mode(TX_ALWAYS)
+    run.core_reset(0, 0, with_ahb=True)
+    run.epoch()
+    run.sync()
+    run.wait_hclk(12)
+    run.rng = random.Random(seed)
+    run.flags |= flags
+    return run
+
+
 def finish(run):
     run.quiesce()
     run.check_registers()
@@ -1624,8 +1644,8 @@ def run_context():
     return run
 
 
-def run_gaps():
-    run = Run("gaps", 505, RUN_LATENCY)
+def run_gaps(run=None):
+    run = continue_run(run, "gaps", 505, RUN_LATENCY)
     rng = run.rng
     start(run, cal=0x0000000000ABCDEF)
     run.tx_mode(TX_SWEEP, 6, 30)
@@ -1654,8 +1674,8 @@ def run_gaps():
     return run
 
 
-def run_errors():
-    run = Run("errors", 606)
+def run_errors(run=None):
+    run = continue_run(run, "errors", 606)
     rng = run.rng
     start(run, cal=0x0000000000000777)
     channels = iter(rng.sample(range(CHANNELS), CHANNELS))
@@ -1826,8 +1846,8 @@ def run_edge():
     return run
 
 
-def run_registers():
-    run = Run("registers", 808)
+def run_registers(run=None):
+    run = continue_run(run, "registers", 808)
     rng = run.rng
 
     # reset values
@@ -2085,8 +2105,8 @@ def run_resets():
     return run
 
 
-def run_crossing():
-    run = Run("crossing", 1010)
+def run_crossing(run=None):
+    run = continue_run(run, "crossing", 1010)
     rng = run.rng
     run.read("ID", ID_VALUE)
     run.sync()
@@ -2149,18 +2169,17 @@ def run_throughput():
     return run
 
 
+# The sign-off bench takes twelve runs at most, so some runs carry two parts,
+# each from both resets
 RUNS = {
     "workload":   run_workload,
     "forms":      run_forms,
-    "hold":       run_hold,
+    "hold":       lambda: run_errors(run_hold()),
     "context":    run_context,
-    "gaps":       run_gaps,
-    "errors":     run_errors,
     "pairs":      run_pairs,
-    "edge":       run_edge,
-    "registers":  run_registers,
+    "edge":       lambda: run_gaps(run_edge()),
+    "registers":  lambda: run_registers(run_crossing(Run("registers", 1010))),
     "resets":     run_resets,
-    "crossing":   run_crossing,
     "throughput": run_throughput,
 }
 

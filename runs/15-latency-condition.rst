@@ -75,5 +75,34 @@ gate-level runs of the four threshold runs fail as on the RTL (22 of 34
 items passed, the twelve open ones all listed). The four runs stand in the
 pending list of revision B's configuration.
 
+Twelve runs at most. The runs above left revision A's bench with 12 runs and
+revision B's with 17, and the sign-off's design check takes twelve at most
+from one bench. The committed benches therefore carry some runs as second
+parts, each started after both resets with the random numbers of the run of
+its own name, so that its traffic is unchanged: the errors run follows the
+hold run, the gaps run the edge run, and the registers run the crossing run
+under the name registers. Revision A has nine runs, and revision B adds its
+threshold run and one run, stacked, that holds the context and pairs inputs
+at thresholds 0 and 1 as four parts. With every error message kept (a
+scratch copy of the bench), the stacked run's parts gave the figures below.
+
++------------------+---------+-----------------+
+| Part             | Largest | Bursts over 15  |
+|                  | latency | cycles          |
++==================+=========+=================+
+| context at 0     | 19      | 338 of 2,782    |
++------------------+---------+-----------------+
+| context at 1     | 19      | 342 of 2,782    |
++------------------+---------+-----------------+
+| pairs at 0       | 20      | 18 of 650       |
++------------------+---------+-----------------+
+| pairs at 1       | 20      | 23 of 650       |
++------------------+---------+-----------------+
+
+The second context part starts from the resets that end the first, and
+differs from the run of its own (330) for that reason. The merged runs pass
+at SLOTS = 2 as before; at SLOTS = 1 the edge run fails in its first part
+alone (114 of 439 bursts).
+
 Not done: the condition is not proved for every arrangement of the traffic,
 and no run places idle cycles in every position between two pairs.

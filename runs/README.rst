@@ -114,6 +114,9 @@ The bench runs on the RTL are listed below.
 | 15 | threshold runs,      | bb10097    | context 19 cycles at 0 and 1 (338 and 330 bursts     |
 |    | revision B           |            | over), pairs 20 (18 and 23 over)                     |
 +----+----------------------+------------+------------------------------------------------------+
+| 15 | benches of nine runs | pre-commit | revision B's stacked run: context 19 cycles at 0 and |
+|    |                      |            | 1 (338 and 342 over), pairs 20 (18 and 23 over)      |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,

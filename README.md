@@ -57,7 +57,7 @@ run. Revision B's figures come from the same run.
 | Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS (estimate, typical RAM view) | 1.23% VDD, 1.58% VSS | sign-off |
 | Power, workload run, TT | | 133.2 mW (estimate) | 133.1 mW | sign-off |
 | Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | sign-off |
-| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | sign-off, open; bench of bb10097 |
+| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | sign-off, open; runs/ record 15 |
 | 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | bench |
 | Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
 | Utilization | 60% | 59.3% | 59.3% | own check |
@@ -108,9 +108,10 @@ Open, each listed in signoff/pending with its figure:
   the previous pair's (specification 14.3, integration notes 3.3). The edge
   run holds pairs at exactly that spacing and passes at 15 cycles. Revision
   B's threshold takes framer cycles for releases but does not restore the
-  bound for bursts already in the unit: its context and pairs runs at
-  thresholds 0 and 1 still reach 19 and 20 cycles (338 and 330, 18 and 23
-  late bursts), listed as misses of revision B (runs/ record 15).
+  bound for bursts already in the unit: its stacked run, the context and
+  pairs inputs at thresholds 0 and 1, still reaches 19 and 20 cycles (338,
+  342, 18 and 23 late bursts), listed as a miss of revision B (runs/ record
+  15).
 * Coverage and mutants: sign-off measures them only when every bench run
   passes, so they stand open. On the nine passing runs, `make
   function-passing` gives the figures in the table; the survivors 14, 24 and
