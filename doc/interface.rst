@@ -653,3 +653,81 @@ The outcome where revision B's requests meet is below, in addition to section
 | a release waits for a gearbox grant          | no release segment leaves and no framer      |
 |                                              | cycle is taken                               |
 +----------------------------------------------+----------------------------------------------+
+
+9 Revision C
+============
+
+Revision C is the stepping after revision B. Its ports, stream formats,
+handshakes and every cycle at the pins are those of revision B (section 8),
+and only two register reads differ: ID, and bit 8 of HELD_THRESHOLD, which
+holds the sticky flag TAKEN. The flag tells software that the rule of 8.3 has
+lowered ``rx_ready`` for at least one release segment since the flag was last
+cleared or since the last core reset.
+
+9.1 Registers
+-------------
+
+Revision C differs from the register map of section 8.1 in the fields below.
+
++--------+----------------+-------+------+------------+----------------------------------------------+
+| Offset | Name           | Bits  | Type | Reset      | Contents                                     |
++========+================+=======+======+============+==============================================+
+| 0x000  | ID             | 31:0  | RO   | 0x54535543 | identification of revision C                 |
++--------+----------------+-------+------+------------+----------------------------------------------+
+| 0x014  | HELD_THRESHOLD | 7:0   | RW   | 0x80       | threshold on the held count (8.3)            |
++--------+----------------+-------+------+------------+----------------------------------------------+
+| 0x014  | HELD_THRESHOLD | 8     | RW1C | 0          | TAKEN: a release segment has lowered         |
+|        |                |       |      |            | ``rx_ready`` (9.2); write 1 to clear         |
++--------+----------------+-------+------+------------+----------------------------------------------+
+| 0x014  | HELD_THRESHOLD | 31:9  |      | 0          | reserved, read 0, writes ignored             |
++--------+----------------+-------+------+------------+----------------------------------------------+
+
+A write of HELD_THRESHOLD always loads bits 7:0. Written with bit 8 set, it
+also clears TAKEN. Written with bit 8 clear, it leaves TAKEN as it is, so
+software that changes the threshold without clearing the flag must write bit
+8 as 0.
+
+9.2 Flag timing
+---------------
+
+For every cycle c in which ``tx_data`` carries a release segment that lowers
+``rx_ready`` in cycle c - 4 (8.3), TAKEN reads 1 from cycle c - 4 on. No other
+event sets it. A write is performed in one core cycle p between its address
+phase and the cycle in which ``hreadyout`` ends it. With bit 8 set it clears
+the flag from cycle p + 1 on, but not a set whose cycle c - 4 is p + 1 or
+later. A read returns the flag of one core cycle p between its address phase
+and the cycle in which ``hreadyout`` ends it, where the flag of cycle p is 1
+only for sets whose cycle c - 4 is p or earlier.
+
+The outcome where requests meet on the flag is below, in addition to
+sections 7 and 8.4.
+
++----------------------------------------------+----------------------------------------------+
+| Requests                                     | Outcome                                      |
++==============================================+==============================================+
+| read performed in cycle c - 5 of a release   | the read returns the value before the set;   |
+| segment that sets the flag                   | a read performed in c - 4 or later returns 1 |
++----------------------------------------------+----------------------------------------------+
+| clearing write performed in cycle c - 5 of a | the flag stays 1: a set and a clear in one   |
+| release segment that sets the flag           | cycle leave it set                           |
++----------------------------------------------+----------------------------------------------+
+| clearing write performed in cycle c - 4 or   | the flag reads 0 afterwards, unless a later  |
+| later of the last such segment               | segment sets it again                        |
++----------------------------------------------+----------------------------------------------+
+| clearing write that also changes the         | the segments compared up to the write's      |
+| threshold while a release leaves             | cycle take the old value (8.4), and those    |
+|                                              | that lower ``rx_ready`` set the flag by the  |
+|                                              | rule above                                   |
++----------------------------------------------+----------------------------------------------+
+| core reset (``rst_n``) alone                 | TAKEN reads 0 afterwards, with the threshold |
+|                                              | at 0x80; a clearing write cut by ``rst_n``   |
+|                                              | makes no difference                          |
++----------------------------------------------+----------------------------------------------+
+| bus reset (``hresetn``) alone                | TAKEN keeps its value; a clearing write cut  |
+|                                              | by ``hresetn`` clears it wholly or not at    |
+|                                              | all (section 7)                              |
++----------------------------------------------+----------------------------------------------+
+
+A clear removes every earlier set, also one that software has not read yet,
+so a set that falls between a read of the flag and the write that clears it
+is not seen. HOLDS and HELD remain the counts.

@@ -1850,3 +1850,248 @@ equal, or compare the count of the cycle before, at both SLOTS values, and at
 SLOTS = 2 on a copy without the flag copy correction of 16.6, which revision A's
 RTL now carries. Writes cut short
 by a reset of either domain are not made by any run.
+
+17 Revision C
+=============
+
+17.1 Function
+-------------
+
+Revision C is the stepping after revision B. It adds one sticky status flag,
+TAKEN, which tells software that the ready term of section 16.4 has taken at
+least one framer cycle since the flag was last cleared or since the last core
+reset. Without it, software would have to sample ``rx_ready`` or compare
+HELD reads with the threshold to learn whether the threshold has acted, and
+neither catches a release that comes and goes between two reads.
+
+The flag feeds only the read data of HELD_THRESHOLD. Every port therefore
+behaves as in revision B cycle for cycle, and only the values read from ID
+and from bit 8 of HELD_THRESHOLD differ. From a core reset on, as long as the
+threshold holds 128 or more, no release segment is above it and the flag
+stays 0.
+
+Revision C is made as a metal-only ECO on revision B's routed database
+(17.6). No cell is added, moved or resized. The flag and its gates are spare
+cells that revision A's layout placed and that revision B left unused, and
+the change is in the wiring alone.
+
+17.2 Register
+-------------
+
+TAKEN is bit 8 of HELD_THRESHOLD (offset 0x014), a bit that revision B leaves
+reserved. Bits 7:0 remain the threshold of section 16.2, and bits 31:9 stay
+reserved, reading 0 and ignoring writes. ID changes so that software can tell
+the steppings apart. The fields that revision C changes are below.
+
++--------+----------------+-------+------+------------+---------------------+---------------------+
+| Offset | Name           | Bits  | Type | Reset      | Revision B          | Revision C          |
++========+================+=======+======+============+=====================+=====================+
+| 0x000  | ID             | 31:0  | RO   |            | 0x54535542 (TSUB)   | 0x54535543 (TSUC)   |
++--------+----------------+-------+------+------------+---------------------+---------------------+
+| 0x014  | HELD_THRESHOLD | 7:0   | RW   | 0x80       | threshold           | unchanged           |
++--------+----------------+-------+------+------------+---------------------+---------------------+
+| 0x014  | HELD_THRESHOLD | 8     | RW1C | 0          | reserved, reads 0   | TAKEN               |
++--------+----------------+-------+------+------------+---------------------+---------------------+
+| 0x014  | HELD_THRESHOLD | 31:9  |      | 0          | reserved            | reserved            |
++--------+----------------+-------+------+------------+---------------------+---------------------+
+
+A write of HELD_THRESHOLD loads bits 7:0 as in revision B. With bit 8 set it
+also clears TAKEN, and with bit 8 clear it leaves TAKEN as it is. Revision B
+ignores bit 8, so software written for revision B that writes the word with
+bit 8 set clears the flag as a side effect. That is harmless to such
+software, which does not read the flag.
+
+17.3 Set, clear and read
+------------------------
+
+The flag is one flip-flop, ``taken``, in tsu_regs. It is clocked by ``clk``
+and reset synchronously with the core, as every register there is. Its next
+state is
+
+.. code-block:: none
+
+    taken <= core_rst ? 0 : release_take | (taken & ~clear)
+    clear  = write_limit & hold_wdata[8]
+
+where ``release_take`` is revision B's flag ``release_above`` of tsu_launch
+(16.4) and ``write_limit`` is revision B's write decode of HELD_THRESHOLD
+(16.5). The flop loads at every edge, without an enable, because
+``release_take`` is high for one cycle a segment.
+
+For a release segment launched in cycle m above the threshold,
+``release_take`` is high in cycle m + 1 and ``rx_ready`` is low in cycle m +
+2. The flag loads the set at the edge that ends cycle m + 1, so it reads 1
+from cycle m + 2 on, the first cycle in which ``rx_ready`` is low for that
+segment. Every release segment that the term charges to the framer sets the
+flag, and nothing else does. A segment at or below the threshold, and a
+release cycle without a grant, which launches nothing, leave it alone. Where
+a threshold write meets a release (16.5), exactly the segments that lower
+``rx_ready`` set the flag.
+
+A write is performed in one core cycle p (10.2), in which ``write_limit`` is
+high. With bit 8 set, the flag reads 0 from cycle p + 1 on, unless
+``release_take`` is high in cycle p or later. A read performed in cycle p
+returns the flag's register output of cycle p, because ``read_data`` loads
+``read_value`` at the edge that ends cycle p. A read performed in cycle m +
+1, in which the flop loads a set, therefore returns the value before the set,
+and the next read returns 1.
+
+The outcome where these events meet in one core cycle is below.
+
++----------------------------------------------+----------------------------------------------+
+| Events in one core cycle                     | Outcome                                      |
++==============================================+==============================================+
+| set and clear                                | the flag stays 1, so that no framer cycle    |
+|                                              | taken goes unreported                        |
++----------------------------------------------+----------------------------------------------+
+| set and a read performed                     | the read returns the value before the set,   |
+|                                              | and the flag is 1 from the next cycle        |
++----------------------------------------------+----------------------------------------------+
+| clear and a read performed                   | cannot occur: the crossing performs one      |
+|                                              | access at a time (10.2)                      |
++----------------------------------------------+----------------------------------------------+
+| core reset and a set or a clear              | the flag is 0                                |
++----------------------------------------------+----------------------------------------------+
+
+A clear removes every set made before its cycle, including those that
+software has not yet read. Software that reads the flag and then clears it
+loses the sets that fall between the two accesses. The flag reports that the
+threshold has acted, not how often, and HOLDS and HELD remain the counts.
+
+17.4 Resets
+-----------
+
+A core reset clears the flag, as it sets the threshold to 128 (16.5).
+``release_take`` is reset as well and ``rx_ready`` is low throughout the reset,
+so no release sets the flag again until one is launched above the threshold
+after the reset ends. Accesses during a core reset end with ERROR and have no
+effect, as in revision A, and a clearing write cut short by ``rst_n`` leaves
+the flag 0 whether or not it took effect (10.3).
+
+A bus reset alone (``hresetn``) leaves the flag as it is, because the flag
+lives in the core domain. A clearing write in flight when ``hresetn`` falls is
+performed wholly or not at all (10.3), so the flag is either cleared in one
+cycle, with the rules of 17.3, or not at all. The flag's minimum reset length
+is that of the core registers (interface document, section 6).
+
+17.5 Against revision B
+-----------------------
+
+Nothing changes at the pins: the port list, the stream formats, the handshakes
+and the cycles of ``rx_ready``, ``tx_valid``, ``hreadyout`` and ``hresp`` are
+revision B's. A read of ID returns 0x54535543, and a read of HELD_THRESHOLD
+returns the flag in bit 8. Every revision B run of the testbench gives the same
+cycles on revision C, apart from those reads.
+
+17.6 Implementation as a metal-only ECO
+---------------------------------------
+
+Revision B's RTL patches and routed database stay as they are. The RTL change
+of revision C is the patch ``eco/0003-taken-flag.patch``, a unified diff
+against the tree with ``0001`` and ``0002`` applied, and make applies all four
+patches in order to a copy of the sources. It changes the units below.
+
++---------------------+--------------------------------------------------------+
+| Unit                | Change                                                 |
++=====================+========================================================+
+| tsu_regs            | the flag, its clear decode, bit 8 of the               |
+|                     | HELD_THRESHOLD read select, and the ID value           |
++---------------------+--------------------------------------------------------+
+| tsu                 | ``release_take``, which already runs from tsu_back to  |
+|                     | tsu_front, also goes to tsu_regs                       |
++---------------------+--------------------------------------------------------+
+
+Synthesized alone without timing constraints, tsu_regs grows from 1,872 to
+1,890 cells (512 to 513 flip-flops). Synthesis re-optimizes the read select
+there, which the ECO does not repeat. The ECO builds the function from the
+gates below, where ``taken_n`` is the flop's inverted output, since the kit's
+scan flop (SDFHx1) has only QN, and ``select_threshold_n`` and
+``select_id_n`` are low while ``hold_address`` is 0x005 and 0x000.
+
++------------------+-----------------------------------------------+---------------------------+
+| Cell             | Function                                      | Drives                    |
++==================+===============================================+===========================+
+| SDFHx1           | QN = ~taken, loaded at every edge             | taken_n                   |
++------------------+-----------------------------------------------+---------------------------+
+| AOI22x1          | ~(write_limit & hold_wdata[8] | taken_n)      | keep = taken & ~clear     |
++------------------+-----------------------------------------------+---------------------------+
+| NOR2x1           | ~(release_take | keep)                        | next_n                    |
++------------------+-----------------------------------------------+---------------------------+
+| NOR2x1           | ~(core_rst | next_n)                          | D of the flag             |
++------------------+-----------------------------------------------+---------------------------+
+| NOR2x1, NOR2x1,  | bit 8 of the read value, ORed with            | bit 8 of ``read_data``    |
+| INVx1            | ~(select_threshold_n | taken_n)               | through its load mux      |
++------------------+-----------------------------------------------+---------------------------+
+| NOR2x1, INVx1    | bit 0 of the read value, ORed with            | bit 0 of ``read_data``    |
+|                  | ~select_id_n                                  | through its load mux      |
++------------------+-----------------------------------------------+---------------------------+
+
+That is one flip-flop and eight gates, where revision B's netlist has nets
+for ``write_limit`` and the two selects. Where it has not, each select is
+built from spare NOR2, NAND2 and INV cells (a 10-bit compare takes about
+ten), and ``write_limit`` from the select, ``perform`` and ``hold_write``.
+The ID bits 1:0 change from 2'b10 to 2'b11, so bit 0 alone takes gates.
+
+Revision A's layout holds three groups of spare cells, beside the held
+flags, the release arbiter and the register block, each with eight SDFHx1
+flops and 34 gates (NAND2, NOR2, INV, AOI22, OAI21, XOR2, MAJ, AO22 and
+BUF). Revision B took nine flops, the register block's eight for the
+threshold and one of the arbiter's for ``release_above``, and 14 gates
+(runs, record 13). The register block's group therefore has no flop left,
+and the flag takes one of the seven free flops of the release arbiter's
+group, beside the source of ``release_take``. Its inputs from tsu_regs
+(``write_limit``, ``hold_wdata[8]``) and its output to the read select cross
+the middle band, and each of those wires has a whole cycle. The flop loads at
+every edge and must therefore keep a leaf of the tree without a stage gate,
+as every spare flop has, for the reason given for ``release_above`` in 16.6.
+It joins a scan chain like revision B's new flops.
+
+The register inputs that change against revision B are those of the new
+flop and of bits 8 and 0 of ``read_data``. The layout stage and its own
+checks are described with its run record.
+
+17.7 Verification
+-----------------
+
+The reference model takes ``--revision C``. In revision C it reads ID as
+0x54535543 and keeps the flag beside the threshold: each release segment
+marked above sets it, a write with bit 8 set clears it, and a core reset
+clears it. A segment marked either (16.8), or a clearing write made while
+traffic flows, leaves the flag unknown to the model until the next clear or
+core reset, and the case file then masks bit 8 of that read.
+
+The bench change of revision C is the patch ``eco/0004-bench-taken.patch``,
+applied after ``0003``. It sets the bench's copy of the ID value, regenerates
+every case file with ``--revision C``, and adds the checks below.
+
+* Bit 8 of every HELD_THRESHOLD read is compared with the model where the
+  case file gives it.
+* Bit 8 of every HELD_THRESHOLD read is also compared with the flag that the
+  cycles at the ports give. A release segment on ``tx_data`` in cycle c that
+  lowered ``rx_ready`` in cycle c - 4 sets the flag from that cycle on, a
+  clearing write is performed in one cycle between its address phase and
+  the end of the transfer, a core reset clears it, and the read returns the
+  flag of one cycle in its own window. Where a clearing write also changes
+  the threshold while a release leaves, the segments that took the old and
+  the new value bound the write's cycle, as in 16.8.
+* Every run ends with a read of HELD_THRESHOLD, so the flag is checked in
+  every run without changing the cycles of revision B's runs before it.
+
+The thirteenth run, taken, makes the cases below.
+
+* Releases at counts below and at the threshold leave the flag 0, and the
+  first release above it sets the flag.
+* A write with bit 8 clear changes the threshold and leaves the flag, and a
+  write with bit 8 set clears it.
+* A clearing write that also raises the threshold from 0 to 255 lands while
+  a release leaves under single-cycle gearbox pauses, at swept delays. Where
+  one pause falls between the last segment on the old value and the first on
+  the new, the write is performed in the cycle of the last set or the one
+  before, and the flag must read 1 afterwards. The bench counts these cases
+  and fails when there are none.
+* Reads of HELD_THRESHOLD at swept delays while the first release above the
+  threshold after a clear leaves, so that a read window holds the cycle in
+  which the flag is set.
+* A core reset alone and a bus reset alone, each in mid-traffic with the flag
+  set: the flag reads 0 after the core reset, with the threshold at 128, and
+  1 after the bus reset.
