@@ -27,9 +27,12 @@ COUNTERS = ("SEGMENTS", "BURSTS", "CRC_ERRORS", "EDITED", "HOLDS",
             "DROPPED", "TRAILER_MISSED", "TRUNCATED")
 
 # The threshold resets above every held count, so revision B starts as A
-REVISION_ID     = {"A": 0x54535541, "B": 0x54535542}
+REVISION_ID     = {"A": 0x54535541, "B": 0x54535542, "C": 0x54535543}
 THRESHOLD_RESET = 0x80
 THRESHOLD_MASK  = 0xFF
+
+# Revision C's sticky flag in HELD_THRESHOLD, write 1 to clear
+TAKEN_BIT       = 0x100
 
 # Marks of release segments against the threshold
 MARK_FREE   = 0
@@ -290,6 +293,8 @@ class TsuModel:
         self.edit_enable = 1
         self.threshold = THRESHOLD_RESET
         self.threshold_before = None
+        self.taken = 0
+        self.clear_open = False
 
     # Register-side events
     def core_reset(self):
@@ -305,6 +310,8 @@ class TsuModel:
     def set_threshold(self, value):
         if self.revision != "A":
             self.threshold = value & THRESHOLD_MASK
+        if self.revision == "C" and value & TAKEN_BIT:
+            self.taken = 0
 
     # A write made while traffic flows lands at a cycle that the stream does
     # not fix, so every release from the write to the next drain may see
@@ -315,15 +322,35 @@ class TsuModel:
         if self.threshold_before is None:
             self.threshold_before = self.threshold
         self.threshold = value & THRESHOLD_MASK
+        if self.revision == "C" and value & TAKEN_BIT:
+            self.taken = 0
+            self.clear_open = True
 
     def close_threshold_write(self):
         self.threshold_before = None
+        self.clear_open = False
+
+    # TAKEN is None where the model cannot tell: a segment that may or may
+    # not have lowered rx_ready, or a set that a clear in flight may follow
+    def _note_taken(self, marks):
+        for mark in marks:
+            if mark == MARK_FREE:
+                continue
+            if mark == MARK_TAKE and not self.clear_open:
+                self.taken = 1
+            elif self.clear_open or self.taken != 1:
+                self.taken = None
+
+    def taken_known(self):
+        return self.revision != "C" or self.taken is not None
 
     def registers(self):
         values = dict(self.counters)
         values["HELD"] = self.held_count
         if self.revision != "A":
             values["HELD_THRESHOLD"] = self.threshold
+        if self.revision == "C" and self.taken:
+            values["HELD_THRESHOLD"] |= TAKEN_BIT
         return values
 
     def release_marks(self):
@@ -474,6 +501,8 @@ class TsuModel:
         state.held = None
         held.release_count = self.held_count
         held.marks = [self._mark(self.held_count)] * release_segments(held)
+        if self.revision == "C":
+            self._note_taken(held.marks)
         self.held_count -= 1
         return held
 
