@@ -7,8 +7,9 @@ ECO_STAMP_DIR := $(ECO_BUILD)/stamps
 ECO_REPORTS   := $(ECO_BUILD)/reports
 ECO_LOGS      := $(ECO_BUILD)/logs
 
-# Every patch in eco/ applies, in name order, to a copy of these
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+# Revision B's patches apply, in this order, to a copy of these. Later
+# revisions' patches in eco/ are not revision B's.
+ECO_PATCHES   := eco/0001-held-threshold.patch eco/0002-bench-threshold.patch
 ECO_TREE      := rtl tb tests constraints model design.json
 ECO_SOURCES   := $(shell git ls-files $(ECO_TREE))
 
