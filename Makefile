@@ -40,8 +40,8 @@ all: final views power-sources eco eco-views
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
-include flow/revc.mk
 include flow/eco_views.mk
+include flow/revc.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
