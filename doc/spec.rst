@@ -2003,34 +2003,33 @@ patches in order to a copy of the sources. It changes the units below.
 
 Synthesized alone without timing constraints, tsu_regs grows from 1,872 to
 1,890 cells (512 to 513 flip-flops). Synthesis re-optimizes the read select
-there, which the ECO does not repeat. The ECO builds the function from the
-gates below, where ``taken_n`` is the flop's inverted output, since the kit's
-scan flop (SDFHx1) has only QN, and ``select_threshold_n`` and
-``select_id_n`` are low while ``hold_address`` is 0x005 and 0x000.
+there, which the ECO does not repeat. The ECO builds only the terms below,
+each from spare gates wired to nets that revision B's netlist already has.
+The kit's scan flop (SDFHx1) has only an inverted output, so the flag is
+used as ``~taken`` where that saves a gate.
 
-+------------------+-----------------------------------------------+---------------------------+
-| Cell             | Function                                      | Drives                    |
-+==================+===============================================+===========================+
-| SDFHx1           | QN = ~taken, loaded at every edge             | taken_n                   |
-+------------------+-----------------------------------------------+---------------------------+
-| AOI22x1          | ~(write_limit & hold_wdata[8] | taken_n)      | keep = taken & ~clear     |
-+------------------+-----------------------------------------------+---------------------------+
-| NOR2x1           | ~(release_take | keep)                        | next_n                    |
-+------------------+-----------------------------------------------+---------------------------+
-| NOR2x1           | ~(core_rst | next_n)                          | D of the flag             |
-+------------------+-----------------------------------------------+---------------------------+
-| NOR2x1, NOR2x1,  | bit 8 of the read value, ORed with            | bit 8 of ``read_data``    |
-| INVx1            | ~(select_threshold_n | taken_n)               | through its load mux      |
-+------------------+-----------------------------------------------+---------------------------+
-| NOR2x1, INVx1    | bit 0 of the read value, ORed with            | bit 0 of ``read_data``    |
-|                  | ~select_id_n                                  | through its load mux      |
-+------------------+-----------------------------------------------+---------------------------+
++------------------+-------------------------------------------------+----------------------------+
+| Term             | Function                                        | Feeds                      |
++==================+=================================================+============================+
+| clear            | ``write_limit & hold_wdata[8]``                 | the flag's next state      |
++------------------+-------------------------------------------------+----------------------------+
+| next state       | ``~core_rst & (release_take | (taken &          | D of the flag              |
+|                  | ~clear))``                                      |                            |
++------------------+-------------------------------------------------+----------------------------+
+| read bit 8       | the old bit 8 of the read value, ORed with      | bit 8 of ``read_data``     |
+|                  | ``taken`` while ``hold_address`` is 0x005       |                            |
++------------------+-------------------------------------------------+----------------------------+
+| read bit 0       | the old bit 0 of the read value, ORed with the  | bit 0 of ``read_data``     |
+|                  | select of ``hold_address`` 0x000                |                            |
++------------------+-------------------------------------------------+----------------------------+
 
-That is one flip-flop and eight gates, where revision B's netlist has nets
-for ``write_limit`` and the two selects. Where it has not, each select is
-built from spare NOR2, NAND2 and INV cells (a 10-bit compare takes about
-ten), and ``write_limit`` from the select, ``perform`` and ``hold_write``.
-The ID bits 1:0 change from 2'b10 to 2'b11, so bit 0 alone takes gates.
+Each term takes one or two two-input gates or one AO22, OAI21 or AOI22, so
+the function needs one flip-flop and six to eight gates where revision B's
+netlist has nets for ``write_limit`` (or its inverse), ``perform`` and the
+selects of words 0x005 and 0x000. A select that the netlist lacks would take
+about ten more gates for a 10-bit compare. The ID bits 1:0 change from 2'b10
+to 2'b11, so bit 0 alone takes gates. The cells that the layout stage takes
+are listed in its run record.
 
 Revision A's layout holds three groups of spare cells, beside the held
 flags, the release arbiter and the register block, each with eight SDFHx1
@@ -2041,10 +2040,10 @@ threshold and one of the arbiter's for ``release_above``, and 14 gates
 and the flag takes one of the seven free flops of the release arbiter's
 group, beside the source of ``release_take``. Its inputs from tsu_regs
 (``write_limit``, ``hold_wdata[8]``) and its output to the read select cross
-the middle band, and each of those wires has a whole cycle. The flop loads at
-every edge and must therefore keep a leaf of the tree without a stage gate,
-as every spare flop has, for the reason given for ``release_above`` in 16.6.
-It joins a scan chain like revision B's new flops.
+the middle band. Each of those wires has a whole cycle and may take a spare
+buffer. The flop loads at every edge and must therefore keep a leaf of the
+tree without a stage gate, as every spare flop has, for the reason given for
+``release_above`` in 16.6. It joins a scan chain like revision B's new flops.
 
 The register inputs that change against revision B are those of the new
 flop and of bits 8 and 0 of ``read_data``. The layout stage and its own
