@@ -277,3 +277,53 @@ the bench run that the specification's section 16.8 describes.
 |     |          |                                             |                                             | two slots, 155 of them above    |
 |     |          |                                             |                                             | the threshold (commit 606fe2b)  |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+
+The findings below were worked through revision C's specification (section
+17) and interface (section 9) before its RTL patch was written. The revision
+C taken run is the bench run that the specification's section 17.7
+describes, made by ``make revc-bench`` on the patched copy.
+
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| Id  | Severity | Failing case                                | Fix                                         | Covered by                      |
++=====+==========+=============================================+=============================================+=================================+
+| R38 | serious  | A release above the threshold leaves with a | A set and a clear in one cycle leave the    | revision C taken run: clearing  |
+|     |          | gearbox pause after a segment, and a write  | flag set (specification 17.3, interface     | writes that raise the threshold |
+|     |          | that clears TAKEN and raises the threshold  | 9.2).                                       | from 0 to 255 while releases    |
+|     |          | is performed in the cycle in which the flag |                                             | leave under single-cycle        |
+|     |          | loads that segment's set. With the clear    |                                             | gearbox pauses, bounded by the  |
+|     |          | winning, the flag reads 0, although the     |                                             | segments to the set's cycle and |
+|     |          | segment took a framer cycle, and the later  |                                             | the one before; a copy of 0003  |
+|     |          | segments, now below the threshold, set      |                                             | whose clear wins fails the run  |
+|     |          | nothing.                                    |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R39 | moderate | A read performed in the cycle in which the  | The read returns the flag's register output | revision C taken run: reads at  |
+|     |          | flag loads a set had no stated value, so a  | of its own cycle, the value before the set  | swept delays while the first    |
+|     |          | read window that holds the set could not be | (specification 17.3, interface 9.2).        | release above the threshold     |
+|     |          | checked.                                    |                                             | after a clear leaves. Not       |
+|     |          |                                             |                                             | covered: a read that shows the  |
+|     |          |                                             |                                             | set one cycle early passes,     |
+|     |          |                                             |                                             | since the ports give a read's   |
+|     |          |                                             |                                             | cycle only within its window    |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R40 | moderate | Revision B took all eight spare flops of    | The flag takes a free spare flop of the     | revision C's metal-only stage   |
+|     |          | the register block's group for the          | release arbiter's group, beside the source  | (``make revc``) and its own     |
+|     |          | threshold, so a flag placed in that group   | of ``release_take``; the wires to and from  | checks; revision C's sign-off   |
+|     |          | needs a new cell, which a metal-only ECO    | the register block have a whole cycle each  | timing                          |
+|     |          | cannot add.                                 | (specification 17.6).                       |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R41 | moderate | ``release_take`` is high for one cycle a    | The flag loads at every edge and keeps an   | revision C's metal-only stage,  |
+|     |          | segment. A flag on a leaf behind a stage    | ungated leaf of ``clk``, as every spare     | which stops where the flag's    |
+|     |          | gate, or loaded only with an enable that    | flop has (specification 17.6).              | spare is not on a leaf of       |
+|     |          | such a gate follows, misses sets while the  |                                             | ``clk``; revision C's bench on  |
+|     |          | stage waits.                                |                                             | its final netlist               |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R42 | minor    | Software written for revision B may write   | Kept: bit 8 is write 1 to clear, and        | revision C taken run: writes    |
+|     |          | HELD_THRESHOLD with bits 31:8 set, which    | software that keeps the flag writes bit 8   | with bits 31:9 set and bit 8    |
+|     |          | revision B ignores (the threshold run       | as 0 (specification 17.2, interface 9.1).   | clear keep the flag, writes     |
+|     |          | writes 0xFFFFFF05). In revision C such a    |                                             | with bit 8 set clear it;        |
+|     |          | write clears TAKEN.                         |                                             | revision C threshold run        |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R43 | minor    | Software that reads TAKEN and then clears   | Kept: the flag tells that the threshold has | revision C taken run: a clear   |
+|     |          | it loses a set that falls between the two   | acted, and HOLDS and HELD remain the counts | after a set reads 0 until the   |
+|     |          | accesses.                                   | (specification 17.3, interface 9.2).        | next set                        |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
