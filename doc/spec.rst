@@ -1906,9 +1906,7 @@ software, which does not read the flag.
 
 The flag is one flip-flop, ``taken``, in tsu_regs. It is clocked by ``clk``
 and reset synchronously with the core, as every register there is. Its next
-state is
-
-.. code-block:: none
+state is::
 
     taken <= core_rst ? 0 : release_take | (taken & ~clear)
     clear  = write_limit & hold_wdata[8]
