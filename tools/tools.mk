@@ -288,7 +288,7 @@ revc-bench:
 	    BENCH_TB="$(REVC_SRC)/tb/tsu_tb_pkg.sv $(REVC_SRC)/tb/tsu_tb.sv" \
 	    MACRO_MODEL=$(REVC_SRC)/rtl/macros/fakeregfile_128x64.v BENCH_INCLUDE=$(REVC_SRC)/rtl \
 	    BENCH_DEFINES='-DTSU_CASE_DIR=\"$(REVC_SRC)/tests/cases/\"' \
-	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z]*\)",*$$/\1/p' $(REVC_SRC)/design.json | tr '\n' ' ')"
+	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(REVC_SRC)/design.json | tr '\n' ' ')"
 
 # Revision B is proved in two steps: its synthesized netlist against the
 # patched RTL, with the hints of that synthesis, then its routed netlist
