@@ -289,11 +289,11 @@ describes, made by ``make revc-bench`` on the patched copy.
 | R38 | serious  | A release above the threshold leaves with a | A set and a clear in one cycle leave the    | revision C taken run: clearing  |
 |     |          | gearbox pause after a segment, and a write  | flag set (specification 17.3, interface     | writes that raise the threshold |
 |     |          | that clears TAKEN and raises the threshold  | 9.2).                                       | from 0 to 255 while releases    |
-|     |          | is performed in the cycle in which the flag |                                             | leave under single-cycle        |
-|     |          | loads that segment's set. With the clear    |                                             | gearbox pauses, bounded by the  |
-|     |          | winning, the flag reads 0, although the     |                                             | segments to the set's cycle and |
-|     |          | segment took a framer cycle, and the later  |                                             | the one before; a copy of 0003  |
-|     |          | segments, now below the threshold, set      |                                             | whose clear wins fails the run  |
+|     |          | is performed in the cycle in which the flag |                                             | leave in every other cycle,     |
+|     |          | loads that segment's set. With the clear    |                                             | bounded by the segments to the  |
+|     |          | winning, the flag reads 0, although the     |                                             | set's cycle and the one before; |
+|     |          | segment took a framer cycle, and the later  |                                             | a copy of 0003 whose clear wins |
+|     |          | segments, now below the threshold, set      |                                             | fails the run                   |
 |     |          | nothing.                                    |                                             |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 | R39 | moderate | A read performed in the cycle in which the  | The read returns the flag's register output | revision C taken run: reads at  |

@@ -2073,22 +2073,67 @@ every case file with ``--revision C``, and adds the checks below.
   the new value bound the write's cycle, as in 16.8.
 * Every run ends with a read of HELD_THRESHOLD, so the flag is checked in
   every run without changing the cycles of revision B's runs before it.
+* A core reset ends a release in flight, whose later segments are lost. The
+  revision B bench took that for a release that left a granted cycle empty,
+  and no revision B run resets the core while a release leaves.
 
-The thirteenth run, taken, makes the cases below.
+The run taken, which only revision C has, makes the cases below.
 
 * Releases at counts below and at the threshold leave the flag 0, and the
   first release above it sets the flag.
 * A write with bit 8 clear changes the threshold and leaves the flag, and a
   write with bit 8 set clears it.
-* A clearing write that also raises the threshold from 0 to 255 lands while
-  a release leaves under single-cycle gearbox pauses, at swept delays. Where
-  one pause falls between the last segment on the old value and the first on
-  the new, the write is performed in the cycle of the last set or the one
-  before, and the flag must read 1 afterwards. The bench counts these cases
-  and fails when there are none.
+* A clearing write that also raises the threshold from 0 to 255 lands, at
+  swept delays, while a release leaves in every other cycle, the gearbox
+  withholding the cycles between. Where the write falls inside the release,
+  the last segment on the old value and the first on the new bound it to
+  the cycle of the last set and the one before, and the flag must read 1
+  afterwards. The bench counts these writes and fails when there are none.
 * Reads of HELD_THRESHOLD at swept delays while the first release above the
   threshold after a clear leaves, so that a read window holds the cycle in
-  which the flag is set.
+  which the flag is set. The bench fails when no read window does.
 * A core reset alone and a bus reset alone, each in mid-traffic with the flag
   set: the flag reads 0 after the core reset, with the threshold at 128, and
   1 after the bus reset.
+
+The results of the tree with all four patches at commit baf6e4c are below,
+on the RTL in the simulator (``make revc-bench``, and with ``BENCH_SLOTS=1``).
+Every revision B run gives on revision C the same log as on revision B's own
+copy at both SLOTS values, apart from the closing read, the cycles it takes
+and the TAKEN note.
+
++-----------------------+------------------------------------+------------------------------------+
+| Run                   | SLOTS = 2                          | SLOTS = 1                          |
++=======================+====================================+====================================+
+| taken                 | pass, 299 reads of HELD_THRESHOLD, | pass, 299 reads, 333 sets, 21      |
+|                       | 346 sets, 120 clearing writes, 23  | writes bounded to a set's cycle    |
+|                       | of them bounded to a set's cycle   |                                    |
+|                       | and the one before, 43 read        |                                    |
+|                       | windows holding a set              |                                    |
++-----------------------+------------------------------------+------------------------------------+
+| context, context_t0,  | fail on the latency bound alone,   | fail on the latency bound alone,   |
+| context_t1            | 325, 338 and 330 bursts, as in     | 490, 445 and 464 bursts, as in     |
+|                       | revision B                         | revision B                         |
++-----------------------+------------------------------------+------------------------------------+
+| pairs, pairs_t0,      | fail on the latency bound alone,   | fail on the latency bound alone,   |
+| pairs_t1              | 25, 18 and 23 bursts, as in        | 31, 30 and 31 bursts, as in        |
+|                       | revision B                         | revision B                         |
++-----------------------+------------------------------------+------------------------------------+
+| workload, forms, edge | pass                               | fail on the latency bound alone,   |
+|                       |                                    | 16, 6 and 114 bursts, as in        |
+|                       |                                    | revision B                         |
++-----------------------+------------------------------------+------------------------------------+
+| the other eight       | pass                               | pass                               |
++-----------------------+------------------------------------+------------------------------------+
+
+The sign-off's simulator gives the same verdicts for every run on the RTL,
+with 23 clearing writes bounded to a set's cycle in the taken run, and its
+design check fails on the number of runs, 18 against its 12. The taken run
+fails on copies of ``0003`` whose clear wins over a set in one cycle (20
+errors, each a read of 0 after a set that no clear can follow), whose flag
+is not sticky, which clear the flag on a write with bit 8 clear, or whose
+flag ignores the core reset. A copy whose read returns the flag's next state,
+one cycle early, passes every run, because the ports give a read's cycle
+only within its window (interface document, section 9.2). Not run: the
+bench on revision C's netlists, coverage and mutants, which need a sign-off
+configuration of revision C.
