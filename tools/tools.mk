@@ -228,8 +228,6 @@ BENCH_THREADS ?= 4
 BENCH_SIM     ?= poppy sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) -nospecify
 BENCH_TIMEOUT ?= 600
 BENCH_SLOTS   ?=
-BENCH_INCLUDE ?= rtl
-BENCH_DEFINES ?=
 BENCH_DIR     ?= build/bench/slots$(if $(BENCH_SLOTS),$(BENCH_SLOTS),-header)
 BENCH_TB      := tb/tsu_tb_pkg.sv tb/tsu_tb.sv
 BENCH_RUNS    := $(shell sed -n 's/^ *"+test=\([a-z]*\)",*$$/\1/p' design.json)
@@ -247,7 +245,7 @@ define bench_runs
 	@passed=0; failed=0; \
 	for run in $(1); do \
 	    log=$(BENCH_DIR)/$$run.log; \
-	    if timeout $(BENCH_TIMEOUT) $(BENCH_SIM) -I$(BENCH_INCLUDE) $(bench_define) $(BENCH_DEFINES) --top tsu_tb \
+	    if timeout $(BENCH_TIMEOUT) $(BENCH_SIM) -Irtl $(bench_define) --top tsu_tb \
 	            $(BENCH_TB) $(RTL) $(MACRO_MODEL) $(RESET_CELLS) $(BENCH_DIR)/cell_views.v \
 	            +test=$$run > $$log 2>&1 \
 	        && grep -qx 'BENCH PASS' $$log && ! grep -qx 'BENCH FAIL' $$log; then \
@@ -275,20 +273,6 @@ bench-slots1:
 
 bench-slots2:
 	$(MAKE) --no-print-directory bench-short BENCH_SLOTS=2
-
-# Revision C's bench runs on its patched copy: the copy's RTL, bench, macro
-# model and case files, and the runs that the copy's design file lists
-REVC_BENCH_DIR ?= $(REVC_BUILD)/bench
-
-.PHONY: revc-bench
-revc-bench:
-	$(MAKE) --no-print-directory revc-source
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REVC_BENCH_DIR) \
-	    RTL="$$(python3 flow/eco_design.py --files $(REVC_SRC)/design.json)" \
-	    BENCH_TB="$(REVC_SRC)/tb/tsu_tb_pkg.sv $(REVC_SRC)/tb/tsu_tb.sv" \
-	    MACRO_MODEL=$(REVC_SRC)/rtl/macros/fakeregfile_128x64.v BENCH_INCLUDE=$(REVC_SRC)/rtl \
-	    BENCH_DEFINES='-DTSU_CASE_DIR=\"$(REVC_SRC)/tests/cases/\"' \
-	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(REVC_SRC)/design.json | tr '\n' ' ')"
 
 # Revision B is proved in two steps: its synthesized netlist against the
 # patched RTL, with the hints of that synthesis, then its routed netlist
