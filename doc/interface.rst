@@ -659,9 +659,9 @@ The outcome where revision B's requests meet is below, in addition to section
 
 Revision C is the stepping after revision B. Its ports, stream formats,
 handshakes and every cycle at the pins are those of revision B (section 8),
-and only two register reads differ: ID, and bit 8 of HELD_THRESHOLD, which
-holds the sticky flag TAKEN. The flag tells software that the rule of 8.3 has
-lowered ``rx_ready`` for at least one release segment since the flag was last
+and only the reads of ID and of bit 8 of HELD_THRESHOLD differ. Bit 8 holds
+the sticky flag TAKEN, which tells software that the rule of 8.3 has lowered
+``rx_ready`` for at least one release segment since the flag was last
 cleared or since the last core reset.
 
 9.1 Registers
@@ -705,11 +705,12 @@ sections 7 and 8.4.
 +----------------------------------------------+----------------------------------------------+
 | Requests                                     | Outcome                                      |
 +==============================================+==============================================+
-| read performed in cycle c - 5 of a release   | the read returns the value before the set;   |
-| segment that sets the flag                   | a read performed in c - 4 or later returns 1 |
+| read performed in cycle c - 5 of a release   | the read returns the value before the set,   |
+| segment that sets the flag                   | and a read performed in c - 4 or later       |
+|                                              | returns 1                                    |
 +----------------------------------------------+----------------------------------------------+
-| clearing write performed in cycle c - 5 of a | the flag stays 1: a set and a clear in one   |
-| release segment that sets the flag           | cycle leave it set                           |
+| clearing write performed in cycle c - 5 of a | the flag stays 1, because a set and a clear  |
+| release segment that sets the flag           | in one cycle leave it set                    |
 +----------------------------------------------+----------------------------------------------+
 | clearing write performed in cycle c - 4 or   | the flag reads 0 afterwards, unless a later  |
 | later of the last such segment               | segment sets it again                        |
@@ -720,12 +721,12 @@ sections 7 and 8.4.
 |                                              | rule above                                   |
 +----------------------------------------------+----------------------------------------------+
 | core reset (``rst_n``) alone                 | TAKEN reads 0 afterwards, with the threshold |
-|                                              | at 0x80; a clearing write cut by ``rst_n``   |
-|                                              | makes no difference                          |
+|                                              | at 0x80, also after a clearing write that    |
+|                                              | ``rst_n`` cut short                          |
 +----------------------------------------------+----------------------------------------------+
-| bus reset (``hresetn``) alone                | TAKEN keeps its value; a clearing write cut  |
-|                                              | by ``hresetn`` clears it wholly or not at    |
-|                                              | all (section 7)                              |
+| bus reset (``hresetn``) alone                | TAKEN keeps its value. A clearing write that |
+|                                              | ``hresetn`` cuts short clears it wholly or   |
+|                                              | not at all (section 7)                       |
 +----------------------------------------------+----------------------------------------------+
 
 A clear removes every earlier set, also one that software has not read yet,

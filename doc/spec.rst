@@ -1975,9 +1975,9 @@ is that of the core registers (interface document, section 6).
 17.5 Against revision B
 -----------------------
 
-Nothing changes at the pins: the port list, the stream formats, the handshakes
-and the cycles of ``rx_ready``, ``tx_valid``, ``hreadyout`` and ``hresp`` are
-revision B's. A read of ID returns 0x54535543, and a read of HELD_THRESHOLD
+Nothing changes at the pins. The port list, the stream formats, the
+handshakes and the cycles of ``rx_ready``, ``tx_valid``, ``hreadyout`` and
+``hresp`` are revision B's. A read of ID returns 0x54535543, and a read of HELD_THRESHOLD
 returns the flag in bit 8. Every revision B run of the testbench gives the same
 cycles on revision C, apart from those reads.
 
@@ -2051,9 +2051,8 @@ checks are described with its run record.
 -----------------
 
 The reference model takes ``--revision C``. In revision C it reads ID as
-0x54535543 and keeps the flag beside the threshold: each release segment
-marked above sets it, a write with bit 8 set clears it, and a core reset
-clears it. A segment marked either (16.8), or a clearing write made while
+0x54535543 and keeps the flag beside the threshold. Each release segment
+marked above sets it, and a write with bit 8 set and a core reset clear it. A segment marked either (16.8), or a clearing write made while
 traffic flows, leaves the flag unknown to the model until the next clear or
 core reset, and the case file then masks bit 8 of that read.
 
@@ -2093,7 +2092,7 @@ The run taken, which only revision C has, makes the cases below.
   threshold after a clear leaves, so that a read window holds the cycle in
   which the flag is set. The bench fails when no read window does.
 * A core reset alone and a bus reset alone, each in mid-traffic with the flag
-  set: the flag reads 0 after the core reset, with the threshold at 128, and
+  set. The flag reads 0 after the core reset, with the threshold at 128, and
   1 after the bus reset.
 
 The results of the tree with all four patches at commit baf6e4c are below,
@@ -2134,6 +2133,6 @@ errors, each a read of 0 after a set that no clear can follow), whose flag
 is not sticky, which clear the flag on a write with bit 8 clear, or whose
 flag ignores the core reset. A copy whose read returns the flag's next state,
 one cycle early, passes every run, because the ports give a read's cycle
-only within its window (interface document, section 9.2). Not run: the
-bench on revision C's netlists, coverage and mutants, which need a sign-off
-configuration of revision C.
+only within its window (interface document, section 9.2). The bench was not
+run on revision C's netlists, and coverage and mutants were not measured,
+since they need a sign-off configuration of revision C.
