@@ -2095,7 +2095,7 @@ The run taken, which only revision C has, makes the cases below.
   set. The flag reads 0 after the core reset, with the threshold at 128, and
   1 after the bus reset.
 
-The results of the tree with all four patches at commit baf6e4c are below,
+The results of the tree with all four patches at commit 7c2b8d5 are below,
 on the RTL in the simulator (``make revc-bench``, and with ``BENCH_SLOTS=1``).
 Every revision B run gives on revision C the same log as on revision B's own
 copy at both SLOTS values, apart from the closing read, the cycles it takes
