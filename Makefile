@@ -41,6 +41,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/eco_views.mk
+include flow/revc.mk
+include tools/revc.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
