@@ -123,6 +123,7 @@ proc behind {net pattern pin} {
 set release_flag {u_back.u_launch.release_above$_SDFF_PP0_}
 set read_8       {u_regs.read_data[8]$_DFFE_PP_}
 set read_0       {u_regs.read_data[0]$_DFFE_PP_}
+set read_1       {u_regs.read_data[1]$_DFFE_PP_}
 set threshold_0  {u_regs.held_threshold[0]$_SDFFE_PP0P_}
 set wdata_8      {u_regs.hold_wdata[8]$_DFFE_PP_}
 
@@ -141,9 +142,9 @@ set perform_low  [behind [behind $read_8_old OAI21x* B] AO32x* B1]
 set limit_low    [behind [pin_net $threshold_0 D] AO32x* A1]
 set select_5_low [behind $limit_low OA21x* A2]
 
-# The read select of CONTROL, CAL_LO and ID in bit 0 gives
+# Bit 1 reads 1 from ID in both revisions, and its select term holds
 # ~(hold_address == 0x000)
-set select_0_low [behind [behind [behind $read_0_old OAI21x* B] AO32x* A2] OA222x* B1]
+set select_0_low [behind [behind [behind [pin_net $read_1 D] AO21x* B] NOR2x* A] AND5x* A]
 
 foreach {label net} [list release_take_low $release_low hold_wdata_8_low $wdata_low \
                          read_8_old $read_8_old read_0_old $read_0_old perform_low $perform_low \
