@@ -78,3 +78,48 @@ $(REVC_BUILD)/6_final.gds: $(REVC_STAMP_DIR)/gds.sha
 	$(KLAYOUT_PYTHON) flow/gds.py $(REVC_BUILD)/6_final.def $@ > $(REVC_LOGS)/6_final_gds.log 2>&1 \
 	    || { tail -n 20 $(REVC_LOGS)/6_final_gds.log; exit 1; }
 	cat $(REVC_LOGS)/6_final_gds.log
+
+# ----------------------------------------------------------------------------
+# Clock tree slew
+# ----------------------------------------------------------------------------
+
+# Slew at every pin of the clock trees on revision C's layout, each mode
+# with the patched copy's constraints
+REVC_CLOCK_SLEW := $(foreach mode,$(CLOCK_MODES),$(REVC_REPORTS)/6_final_clock_slew_$(mode).txt)
+
+$(foreach mode,$(CLOCK_MODES),$(eval $(call content_stamp,$(REVC_STAMP_DIR)/clock_slew_$(mode), \
+    $(REVC_BUILD)/6_final.odb $(REVC_BUILD)/6_final.spef $(REVC_SRC)/constraints/tsu_$(mode).sdc \
+    flow/setup.tcl flow/clock_reports.tcl flow/clock_slew.tcl)))
+
+$(REVC_REPORTS)/6_final_clock_slew_%.txt: $(REVC_STAMP_DIR)/clock_slew_%.sha
+	mkdir -p $(REVC_REPORTS) $(REVC_LOGS)
+	RESULTS_DIR=$(REVC_BUILD) REPORTS_DIR=$(REVC_REPORTS) LOG_DIR=$(REVC_LOGS) \
+	SDC_FILE=$(REVC_SRC)/constraints/tsu_$*.sdc CLOCK_SLEW_MODE=$* CLOCK_SLEW_SPEF=$(REVC_BUILD)/6_final.spef \
+	CLOCK_SLEW_REPORT=$@ $(PNR) flow/clock_slew.tcl > $(REVC_LOGS)/clock_slew_$*.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(REVC_LOGS)/clock_slew_$*.log; exit 1; }
+
+.PHONY: revc-clock-check
+revc-clock-check: $(REVC_CLOCK_SLEW)
+	python3 scripts/check_clocks.py $(REVC_REPORTS)/revc_clock.txt \
+	    --config signoff/tsu_revc.toml --slew $(REVC_CLOCK_SLEW)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Revision C's own checks are revision B's on its layout, netlist, clock
+# report and patched RTL. The ECO check holds every cell and fill cell of
+# revision B in place, and the flag on its spare's leaf and in a chain
+# beside flops of its clock.
+.PHONY: revc-checks check-revc
+
+check-revc: $(REVC_BUILD)/6_final.def
+	python3 scripts/check_eco.py $(ECO_BUILD)/6_final.def $(REVC_BUILD)/6_final.def \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --limit 0 --metal-only
+
+revc-checks: revc check-revc revc-equivalence
+	$(MAKE) check-floorplan CHECK_DB=$(REVC_BUILD)/6_final.odb LOG_DIR=$(REVC_LOGS)
+	$(MAKE) scan-check SCAN_NETLIST=$(REVC_BUILD)/6_final.v SCAN_DIR=$(REVC_BUILD)/scan_check
+	$(MAKE) reset-check RTL="$(revc_rtl)" RESET_TB=$(REVC_SRC)/tests/reset_check/reset_check_tb.sv \
+	    RESET_DIR=$(REVC_BUILD)/reset_check
+	$(MAKE) revc-clock-check

@@ -164,15 +164,41 @@ def trace_chain(layout, index):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("start", help="revision A's final DEF")
-    parser.add_argument("final", help="revision B's final DEF")
+    parser.add_argument("start", help="the start revision's final DEF")
+    parser.add_argument("final", help="the ECO's final DEF")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=int, required=True, help="start instances that may move or change size")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="every start instance, fill included, stays as it is, and a spare may only be renamed")
     arguments = parser.parse_args()
 
     outputs = read_directions(arguments.lef)
     start = Layout(arguments.start, outputs)
     final = Layout(arguments.final, outputs)
+
+    # A metal-only ECO renames the spares that it uses. A new name on the
+    # master and place of a start instance that is gone is taken as that
+    # instance renamed.
+    renamed = {}
+    if arguments.metal_only:
+        gone = {}
+        for name, (master, place) in start.instances.items():
+            if name not in final.instances:
+                gone[(master, place)] = name
+        for name, (master, place) in final.instances.items():
+            if name not in start.instances and (master, place) in gone:
+                renamed[name] = gone.pop((master, place))
+        origin = {name: renamed.get(name, name) for name in final.instances}
+        present = set(origin.values())
+        missing = [name for name in start.instances if name not in present]
+        new = [name for name in final.instances if origin[name] not in start.instances]
+        changed_cells = [name for name in final.instances if origin[name] in start.instances
+                         and final.instances[name] != start.instances[origin[name]]]
+        fill = sum(1 for name in start.instances if FILL.match(start.master(name)))
+        report("base_layers", not (missing or new or changed_cells),
+               "%d start instances (%d fill), %d renamed, %d removed, %d added, %d moved, resized or turned%s" % (
+                   len(start.instances), fill, len(renamed), len(missing), len(new), len(changed_cells),
+                   "; " + ", ".join((missing + new + changed_cells)[:5]) if missing or new or changed_cells else ""))
 
     # Moved or resized start instances, fill left out
     moved = resized = changed = 0
@@ -186,9 +212,9 @@ def main():
         resized += was_resized
         changed += was_moved or was_resized
     kept = [name for name, (master, _) in start.instances.items() if not FILL.match(master)]
-    removed = sum(1 for name in kept if name not in final.instances)
+    removed = sum(1 for name in kept if name not in final.instances and name not in renamed.values())
     added = sum(1 for name, (master, _) in final.instances.items()
-                if not FILL.match(master) and name not in start.instances)
+                if not FILL.match(master) and name not in start.instances and name not in renamed)
     report("changes", changed <= arguments.limit,
            "%d start instances moved or resized (%d moved, %d resized) of %d allowed; %d added, %d removed"
            % (changed, moved, resized, arguments.limit, added, removed))
@@ -199,7 +225,8 @@ def main():
     report("macros", macros and not shifted, "%d macros, %d moved, resized or removed%s" % (
         len(macros), len(shifted), ": " + ", ".join(shifted[:5]) if shifted else ""))
 
-    # New flops on leaves of revision A's tree
+    # New flops on leaves of the start tree, and a renamed spare flop on the
+    # leaf that it had
     new_flops = sorted(name for name, (master, _) in final.instances.items()
                        if REGISTER.match(master) and name not in start.instances)
     start_leaves = set()
@@ -215,6 +242,9 @@ def main():
         if driver is None or driver[0] not in start_leaves or \
                 final.master(driver[0]) != start.master(driver[0]):
             off_leaves.append("%s (%s)" % (name, driver[0] if driver else "no driver"))
+        elif name in renamed and net != start.net_of.get((renamed[name], "CLK")):
+            off_leaves.append("%s (leaf %s, its spare %s had %s)" % (
+                name, net, renamed[name], start.net_of.get((renamed[name], "CLK"))))
     report("clock_leaves", not off_leaves,
            "%d new flops, %d on leaf buffers of the start tree%s" % (
                len(new_flops), len(new_flops) - len(off_leaves),
