@@ -1,0 +1,154 @@
+# ============================================================================
+# tsu_revc.toml : sign-off configuration of revision C
+# ============================================================================
+
+include = ["signoff/tsu.limits.toml", "signoff/tsu.power.toml"]
+design  = "build/revc/src/design.json"
+
+# Revision C is a metal-only ECO of revision B's routed database, and the
+# design file is that of its own patched copy of the sources
+[files]
+synth = "build/revc/synth.v"
+def   = "build/revc/6_final.def"
+gds   = "build/revc/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen
+# ----------------------------------------------------------------------------
+
+# The start is revision B's routed layout, whose cells, fill and clock
+# tree stay as they are. The flag is a spare flop of the release group,
+# renamed, which leaves the tree's sinks under its spare name and returns
+# under the register's name on the same leaf.
+[frozen]
+start  = "build/eco/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_launch_5", "u_regs.taken*"]
+reason = "revision C wires the TAKEN flag from revision B's spare cells; its flop is the spare flop spare_launch_5, renamed, on the clock leaf that it already had"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["build/revc/src/constraints/tsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/revc/src/constraints/tsu_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# The limits budget the scan ports in shift mode only. In func mode the
+# chains carry no data and the constraints time them to their chain's clock
+# with a nominal outside delay of 100 ps, which this entry records.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The layout uses a copy of the kit's abstract whose M4 supply stripes end
+# at the abstract's own M4 obstruction, 0.076 um clear of the signal pins
+# (flow/macro_view.py). The kit's view leaves 0.024 um, which no wire on a
+# pin can meet.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "build/tsu/macros/fakeregfile_128x64.lef"
+model = ["build/revc/src/rtl/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "outside reset pins, asserted asynchronously, released through tsu_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request"]
+to     = ["u_regs.u_request_sync.first_stage"]
+stages = 2
+reason = "register access request from the bus side, a level held until acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge"]
+to     = ["u_regs.u_acknowledge_sync.first_stage"]
+stages = 2
+reason = "register access acknowledge from the core side, a level held until request is seen low"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.second_stage"]
+to     = ["u_regs.u_core_reset_sync.first_stage"]
+stages = 2
+reason = "synchronized core reset taken to the bus side as a level, so that accesses end with ERROR during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_address", "u_regs.hold_write", "u_regs.hold_wdata"]
+reason = "bus hold registers, loaded only while request is low and acknowledge is seen low, and read by the core only in the cycle it performs the access, after u_request_sync sees request high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+to     = ["u_regs.bus_rdata"]
+reason = "core read data, loaded once when the access is performed and taken by the bus side only when u_acknowledge_sync sees acknowledge high"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot"]
+reason = "the slave serves word accesses only and starts a transfer on htrans[1], and ignores hburst and hprot (Tabora-TSU interface, sections 1 and 5.1)"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline joins the targets at RTL freeze (Tabora-TSU specification,
+# section 15)
+[[goal]]
+figure = "die_width_um"
+max    = 168.588
+
+[[goal]]
+figure = "die_height_um"
+max    = 252.72
+
+[[goal]]
+figure = "die_area_um2"
+max    = 42605.6
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "signoff/tsu.power.toml"
+built     = "build/tsu/power_sources.toml"
