@@ -42,6 +42,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/eco_views.mk
 include flow/revc.mk
+include flow/revc_views.mk
 include tools/revc.mk
 include model/model.mk
 
