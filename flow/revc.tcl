@@ -22,7 +22,7 @@ proc plain {name} {
     return [string map {\\ ""} $name]
 }
 
-proc inst {name} {
+proc instance {name} {
     set block [ord::get_db_block]
     foreach candidate [list $name [escaped $name]] {
         set inst [$block findInst $candidate]
@@ -96,7 +96,7 @@ puts "revc: flag register $flag_name"
 # Each signal is found from a register pin and the cells in front of it,
 # and every cell on the way must be of the type named
 proc pin_net {name pin} {
-    set net [[[inst $name] findITerm $pin] getNet]
+    set net [[[instance $name] findITerm $pin] getNet]
     if {$net eq "NULL"} {
         error "$name/$pin has no net"
     }
@@ -159,6 +159,7 @@ foreach {label net} [list release_take_low $release_low hold_wdata_8_low $wdata_
 # A spare is free while every input but its clock is on its group's tied
 # net. The cell nearest the given instance is taken.
 set free {}
+set free_masters [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\w+)_\d+$} [$inst getName] -> group]} {
         continue
@@ -174,6 +175,7 @@ foreach inst [$block getInsts] {
     }
     if {$tied} {
         lappend free $inst
+        dict incr free_masters "$group [[$inst getMaster] getName]"
     }
 }
 set free_at_start [llength $free]
@@ -256,7 +258,7 @@ proc clock_port {net} {
 
 # The flag takes the free spare flop nearest revision B's release flag. It
 # keeps the leaf that it has, which must be one of clk without a stage gate.
-set release_inst [inst $release_flag]
+set release_inst [instance $release_flag]
 set flag [take SDFHx1_ASAP7_75t_L $release_inst]
 set flag_clock [[$flag findITerm CLK] getNet]
 set leaf_driver [[$flag_clock getFirstOutput] getInst]
@@ -270,9 +272,10 @@ puts "revc: [plain [$flag getName]] is spare $flag_spare on leaf [$flag_clock ge
 
 set taken_low [output $flag QN taken_low]
 
-# Core reset: the net of the reset tree, inverted from the synchronizer's
-# bypass output, with a load nearest the flag
-set reset_root [[[inst u_core_reset.u_bypass] findITerm Y] getNet]
+# Core reset: the synchronizer's bypass drives core_rst, high in reset. The
+# flag takes ~core_rst from the inverted net of its buffer tree that has a
+# load nearest the flag.
+set reset_root [[[instance u_core_reset.u_bypass] findITerm Y] getNet]
 set reset_nets [list [list $reset_root 0]]
 set reset_low ""
 set best_distance 0
@@ -306,8 +309,8 @@ puts [format "revc: %-18s %s, a load %.1f um from the flag" core_reset_low [$res
 # Clear: write_limit & hold_wdata[8], in the register group and driven to
 # the flag by a buffer. Its term (write_limit | core_rst) & hold_wdata[8]
 # also holds during reset, when the next state is 0 anyway.
-set read_8_inst [inst $read_8]
-set read_0_inst [inst $read_0]
+set read_8_inst [instance $read_8]
+set read_0_inst [instance $read_0]
 
 set gate [take NOR2x1_ASAP7_75t_L $read_8_inst]
 wire $gate A $limit_low
@@ -571,6 +574,11 @@ foreach {label value} [list \
     router_violations    $violations \
 ] {
     puts $changes [format "%-24s %s" $label $value]
+}
+puts $changes ""
+foreach key [lsort [dict keys $free_masters]] {
+    lassign $key group master
+    puts $changes [format "free   %-16s %-22s %d" $group $master [dict get $free_masters $key]]
 }
 puts $changes ""
 foreach item $taken_spares {
