@@ -5,8 +5,6 @@
 REVC_BUILD     := build/revc
 REVC_SRC       := $(REVC_BUILD)/src
 REVC_STAMP_DIR := $(REVC_BUILD)/stamps
-REVC_REPORTS   := $(REVC_BUILD)/reports
-REVC_LOGS      := $(REVC_BUILD)/logs
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -31,6 +29,15 @@ $(REVC_SRC)/design.json: $(REVC_STAMP_DIR)/source.sha
 	done
 	python3 flow/eco_design.py $@
 
+# ----------------------------------------------------------------------------
+# Metal-only stage
+# ----------------------------------------------------------------------------
+
+REVC_REPORTS := $(REVC_BUILD)/reports
+REVC_LOGS    := $(REVC_BUILD)/logs
+
+# Synthesis follows the digest of the copy's RTL and constraints alone, as
+# for revision B
 $(REVC_STAMP_DIR)/source_rtl.sha: $(REVC_SRC)/design.json FORCE
 	@mkdir -p $(@D)
 	@find $(REVC_SRC)/rtl $(REVC_SRC)/constraints -type f | sort | xargs sha256sum > $@.new
@@ -39,10 +46,6 @@ $(REVC_STAMP_DIR)/source_rtl.sha: $(REVC_SRC)/design.json FORCE
 $(REVC_SRC)/constraints/%.sdc: $(REVC_SRC)/design.json ;
 
 REVC_SDC := $(REVC_SRC)/constraints/tsu_func.sdc
-
-# ----------------------------------------------------------------------------
-# Metal-only stage
-# ----------------------------------------------------------------------------
 
 # Revision C is wired from the spare cells of revision B's routed database
 # and routed again, with no cell added, removed, moved or resized. The
