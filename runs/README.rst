@@ -73,6 +73,8 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 14 | release, revision B  | 6ff4455    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 16 | revision C, metal    | a35f264    | sign-off, part | +12.5  | +5.7  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -113,6 +115,6 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,
 06-routing-and-first-signoff, 07-late-fixes-and-second-signoff,
 08-latency-bound-and-minimum-bursts, 09-slots-two, 10-surviving-mutants,
-11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b and
-14-release-1.0. In the ECO rows, a partial sign-off ran only the checks that
+11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
+14-release-1.0 and 16-revc-metal-eco. In the ECO rows, a partial sign-off ran only the checks that
 its record names, and the cells are counted with taps from the stage's report.
