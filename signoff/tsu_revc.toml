@@ -132,7 +132,8 @@ reason = "scan flops are swapped in and chains stitched by the layout flow"
 # ----------------------------------------------------------------------------
 
 # The outline joins the targets at RTL freeze (Tabora-TSU specification,
-# section 15)
+# section 15). The area goal is the limits' own, and these keep the 1.5:1
+# ratio.
 [[goal]]
 figure = "die_width_um"
 max    = 168.588
@@ -140,10 +141,6 @@ max    = 168.588
 [[goal]]
 figure = "die_height_um"
 max    = 252.72
-
-[[goal]]
-figure = "die_area_um2"
-max    = 42605.6
 
 # ----------------------------------------------------------------------------
 # Generated files
