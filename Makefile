@@ -35,7 +35,7 @@ endef
 FORCE:
 
 .PHONY: all
-all: final views power-sources eco eco-views
+all: final views power-sources eco eco-views revc revc-views
 
 include tools/tools.mk
 include flow/flow.mk
@@ -63,8 +63,9 @@ ci:
 # database, scan shift through every chain of the final netlist, the
 # four-state reset check, skew at the port registers, and slew at every
 # pin of the clock trees in each mode and corner.
-SIGNOFF_OUT     ?= build/signoff/tsu
-SIGNOFF_ECO_OUT ?= build/signoff/tsu_eco
+SIGNOFF_OUT      ?= build/signoff/tsu
+SIGNOFF_ECO_OUT  ?= build/signoff/tsu_eco
+SIGNOFF_REVC_OUT ?= build/signoff/tsu_revc
 
 .PHONY: signoff own-checks
 own-checks: final
@@ -73,13 +74,15 @@ own-checks: final
 	$(MAKE) reset-check
 	$(MAKE) clock-check
 
-# Revision B is the ECO on revision A's database, with its own checks and
-# configuration. Both runs are made, one after the other, whatever the
-# first one gives.
-signoff: own-checks eco-checks views eco-views power-sources
+# Revision B is the ECO on revision A's database and revision C the
+# metal-only ECO on revision B's, each with its own checks and
+# configuration. The three runs are made one after the other, whatever the
+# earlier ones give.
+signoff: own-checks eco-checks revc-checks views eco-views revc-views power-sources
 	signoff run signoff/tsu.toml -j $(THREADS) --out $(SIGNOFF_OUT); first=$$?; \
 	signoff run signoff/tsu_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT); second=$$?; \
-	exit $$((first || second))
+	signoff run signoff/tsu_revc.toml -j $(THREADS) --out $(SIGNOFF_REVC_OUT); third=$$?; \
+	exit $$((first || second || third))
 
 # Coverage and mutants need every run to pass. While runs fail as listed
 # misses, this measures both on the other runs, for the record only.
