@@ -14,7 +14,8 @@ and 1,223 signal pins on a die of 168.588 x 252.72 um. It is built at
 SLOTS = 2. Revision A is the base design. Revision B adds the held-entry
 count and threshold (Tabora-TSU specification, section 16) as an ECO on
 revision A's routed database, so both revisions keep the outline, pins,
-macros, power grid and clock tree.
+macros, power grid and clock tree. Revision C adds one status flag as a
+metal-only ECO on revision B's routed database (section 9).
 
 The views are built by make from the repository and none is kept in it.
 Revision A's views are listed below.
@@ -368,7 +369,8 @@ RAMs is an estimate at SS and FF.
 8 Rebuilding the views
 ======================
 
-The make targets below rebuild the views of both revisions from the repository.
+The make targets below rebuild the views of the three revisions from the
+repository.
 
 +----------------------------+--------------------------------------------------+
 | Command                    | Result                                           |
@@ -392,8 +394,51 @@ The make targets below rebuild the views of both revisions from the repository.
 +----------------------------+--------------------------------------------------+
 | ``make eco-views-read``    | revision B's views read in a fresh session       |
 +----------------------------+--------------------------------------------------+
+| ``make revc``              | revision C's routed database, DEF, netlist, SPEF |
+|                            | and GDS in build/revc/                           |
++----------------------------+--------------------------------------------------+
+| ``make revc-views``        | revision C's views in build/revc/views/          |
++----------------------------+--------------------------------------------------+
+| ``make revc-views-read``   | revision C's views read in a fresh session       |
++----------------------------+--------------------------------------------------+
 | ``make floorplan-picture`` | the floorplan picture of section 2               |
 +----------------------------+--------------------------------------------------+
-| ``make signoff``           | both revisions rebuilt, the project's checks of  |
-|                            | both and the sign-off run of each                |
+| ``make signoff``           | the three revisions rebuilt, the project's       |
+|                            | checks of each and the sign-off run of each      |
 +----------------------------+--------------------------------------------------+
+
+9 Revision C
+============
+
+Revision C adds the sticky status flag TAKEN (Tabora-TSU specification,
+section 17). It is wired from spare cells that revision B's layout already
+holds, and only the routing changes, so no cell is added, removed, moved or
+resized. The outline, pins, pin order, macros, power grid and clock tree are
+those of revision B.
+
+Nothing changes at the pins. Revision C's abstract and the constraint files
+of both modes are identical to revision B's, and its timing models have the
+same 1,223 pins and 4,846 arcs. Read in a fresh session, its pin timing
+equals revision B's to within 0.1 ps at every corner (views of the layout of
+runs, record 16).
+
+Software sees the two changes to the register map below (Tabora-TSU
+interface, section 9).
+
++--------+-----------------------+--------------------+-------------------------+
+| Offset | Register and bits     | Revision B         | Revision C              |
++========+=======================+====================+=========================+
+| 0x000  | ID                    | 0x54535542         | 0x54535543              |
++--------+-----------------------+--------------------+-------------------------+
+| 0x014  | HELD_THRESHOLD, bit 8 | reserved, reads 0  | TAKEN, write 1 to clear |
++--------+-----------------------+--------------------+-------------------------+
+
+Software written for revision B that writes HELD_THRESHOLD with bit 8 set
+clears the flag, and software that reads the word back must mask bit 8
+before comparing it with the threshold.
+
+Revision C's views are built by ``make revc-views`` from its own routed
+database, parasitics and constraints, into build/revc/ (6_final.odb,
+6_final.def, 6_final.gds and 6_final.v) and build/revc/views/ (the same file
+names as revision A's), and ``make revc-views-read`` reads them in a fresh
+session (section 8).

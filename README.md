@@ -158,16 +158,18 @@ inputs' content, so a fresh checkout redoes only what changed.
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks (the test command; `.ci/run` calls it) |
-| `make` | both revisions to GDS, their hand-off views and the bump feed points |
+| `make` | the three revisions to GDS, their hand-off views and the bump feed points |
 | `make synth` | `build/tsu/synth.v` |
 | `make floorplan`, `place`, `cts`, `groute`, `route` | stage databases, DEF and netlists in `build/tsu/` |
 | `make final` | `build/tsu/6_final.{odb,def,v,gds}` |
 | `make views`, `make views-read` | revision A's views in `build/tsu/views/`, and their reading in a fresh session |
 | `make eco`, `make eco-views`, `make eco-views-read` | revision B in `build/eco/` and its views |
-| `make own-checks`, `make eco-checks` | the project's own checks of each revision |
-| `make signoff` | both revisions rebuilt, their own checks and both sign-off runs |
+| `make revc`, `make revc-views`, `make revc-views-read` | revision C in `build/revc/` and its views |
+| `make own-checks`, `make eco-checks`, `make revc-checks` | the project's own checks of each revision |
+| `make signoff` | the three revisions rebuilt, their own checks and the three sign-off runs |
 | `make function-passing` | coverage and mutants on the runs that pass, for the record |
 | `make bench`, `make bench-slots1`, `make bench-slots2` | the bench in the simulator, at the header's SLOTS or the one named |
+| `make revc-bench` | revision C's bench on its patched copy, `build/revc/src` |
 | `make equivalence` | the routed netlist proved equal to the RTL |
 | `make layout-picture`, `make floorplan-picture` | `runs/layout.png`, `doc/floorplan.png` |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
