@@ -2104,11 +2104,13 @@ The run taken, which only revision C has, makes the cases below.
   set. The flag reads 0 after the core reset, with the threshold at 128, and
   1 after the bus reset.
 
-The results of the tree with all four patches at commit 7c2b8d5 are below,
-on the RTL in the simulator (``make revc-bench``, and with ``BENCH_SLOTS=1``).
-Every revision B run gives on revision C the same log as on revision B's own
-copy at both SLOTS values, apart from the closing read, the cycles it takes
-and the TAKEN note.
+Revision C's design file lists revision B's eleven runs and taken, twelve
+runs, the most that the sign-off takes from one bench. The results of the
+tree with all four patches at commit 308edf8 are below, on the RTL in the
+simulator (``make revc-bench``, and with ``BENCH_SLOTS=1``). Every revision
+B run gives on revision C the same log as on revision B's own copy at both
+SLOTS values, apart from the closing read, the cycles it takes and the
+TAKEN note.
 
 +-----------------------+------------------------------------+------------------------------------+
 | Run                   | SLOTS = 2                          | SLOTS = 1                          |
@@ -2119,29 +2121,37 @@ and the TAKEN note.
 |                       | and the one before, 43 read        |                                    |
 |                       | windows holding a set              |                                    |
 +-----------------------+------------------------------------+------------------------------------+
-| context, context_t0,  | fail on the latency bound alone,   | fail on the latency bound alone,   |
-| context_t1            | 325, 338 and 330 bursts, as in     | 490, 445 and 464 bursts, as in     |
-|                       | revision B                         | revision B                         |
+| context, pairs        | fail on the latency bound alone,   | fail on the latency bound alone,   |
+|                       | 325 and 25 bursts, as in revision  | 490 and 31 bursts, as in revision  |
+|                       | B                                  | B                                  |
 +-----------------------+------------------------------------+------------------------------------+
-| pairs, pairs_t0,      | fail on the latency bound alone,   | fail on the latency bound alone,   |
-| pairs_t1              | 25, 18 and 23 bursts, as in        | 31, 30 and 31 bursts, as in        |
-|                       | revision B                         | revision B                         |
+| stacked               | fails on the latency bound alone,  | fails on the latency bound alone,  |
+|                       | 721 bursts, as in revision B       | 954 bursts, as in revision B       |
 +-----------------------+------------------------------------+------------------------------------+
 | workload, forms, edge | pass                               | fail on the latency bound alone,   |
 |                       |                                    | 16, 6 and 114 bursts, as in        |
 |                       |                                    | revision B                         |
 +-----------------------+------------------------------------+------------------------------------+
-| the other eight       | pass                               | pass                               |
+| the other five        | pass                               | pass                               |
 +-----------------------+------------------------------------+------------------------------------+
 
-The sign-off's simulator gives the same verdicts for every run on the RTL,
-with 23 clearing writes bounded to a set's cycle in the taken run, and its
-design check fails on the number of runs, 18 against its 12. The taken run
-fails on copies of ``0003`` whose clear wins over a set in one cycle (20
-errors, each a read of 0 after a set that no clear can follow), whose flag
-is not sticky, which clear the flag on a write with bit 8 clear, or whose
+The sign-off run of revision C's configuration on the same patches, with
+only the lock, design, bench, gate-level, frozen and equivalence checks,
+gave the same verdicts on the RTL and on both netlists from all four
+starts, each failure being listed as pending. Its design check passes with
+the twelve runs. The stacked run gives 721 late bursts from two of the
+gate-level starts and 715 from the RTL run and the other two, which revision
+B's bench gives in the sign-off's simulator too. The taken run passes on
+both netlists. The frozen check keeps revision B's cells, fill and clock
+tree, and the equivalence check passes.
+
+The taken run fails on copies of ``0003`` whose clear wins over a set in
+one cycle (20 errors, each a read of 0 after a set that no clear can
+follow), whose flag is not sticky, which clear the flag on a write with bit 8 clear, or whose
 flag ignores the core reset. A copy whose read returns the flag's next state,
 one cycle early, passes every run, because the ports give a read's cycle
-only within its window (interface document, section 9.2). The bench was not
-run on revision C's netlists, and coverage and mutants were not measured,
-since they need a sign-off configuration of revision C.
+only within its window (interface document, section 9.2). On 308edf8 the
+copies whose clear wins and whose flag is not sticky were run again and
+failed with 20 and 127 errors, and the other copies were run on the earlier
+patch set only. Coverage and mutants were not measured, since the sign-off
+takes them only when every run passes.
