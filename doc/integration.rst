@@ -420,7 +420,7 @@ Nothing changes at the pins. Revision C's abstract and the constraint files
 of both modes are identical to revision B's, and its timing models have the
 same 1,223 pins and 4,846 arcs. Read in a fresh session, its pin timing
 equals revision B's to within 0.1 ps at every corner (views of the layout of
-runs, record 16).
+runs, record 16, read on commit 916a838).
 
 Software sees the two changes to the register map below (Tabora-TSU
 interface, section 9).
