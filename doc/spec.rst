@@ -1178,7 +1178,8 @@ need. The block is fed at the chip's bumps: one footprint a net on a 50 um
 grid, with VSS offset by 25 um in both directions, and pads of 10 um. A trial
 analysis on the placed database, with cell power spread by area and fed at
 those bumps, gave 1.9% on VDD and 2.4% on VSS. Sign-off's drop check, with the
-bumps as its power sources, has not run yet.
+bumps as its power sources, gave 1.23% on VDD and 1.58% on VSS on the routed
+database of revision A (runs, record 17).
 
 14 Budgets
 ==========

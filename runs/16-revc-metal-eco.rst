@@ -162,10 +162,41 @@ with the flag's scan enable tied low in a copy of the netlist. The clock
 check failed with the flag's clock pin slew set to 71.5 ps in a copy of the
 func report. The equivalence step failed on the first layout, as above.
 
-4 Not run
+4 Whole sign-off
+================
+
+At the stage runs above the whole sign-off of revision C had not been run.
+It was run once afterwards, after release 1.0.1's ``make signoff``, on the
+integrated sources of commit e5cbbf0 and the same routed database, with
+``--record`` because runs/signoff.csv held no row for revision C yet (47
+minutes on eight threads). It ended SIGNOFF OPEN with every failing item
+listed.
+
+::
+
+    PASS  frozen       6 of 6 items passed (base_layers, pins, pin_order,
+                       outline, clock_tree: 0 changes)
+    PASS  equiv        6 of 6 items passed
+    slack setup/func/SS 0.019421 ns (at least 0), s7_valid to release_above
+    slack hold/func/FF 0.005398 ns (at least 0), hwdata[0] to hold_wdata[0]
+    clocks port_skew/func/SS/clk 0.017456 ns (at most 0.03545)
+    ir drop/VDD 1.231 % (at most 3), drop/VSS 1.5756 % (at most 3)
+    PASS  drc 3 of 3, lvs 7 of 7, routing 6 of 6 (0 router violations)
+    OPEN  bench 13 of 16, gatesim 18 of 24, coverage, mutants
+    N/A   record       15 figures were written to runs/signoff.csv
+    SIGNOFF OPEN tsu_revc (not signed off): 26 passed; open: bench,
+    coverage, mutants, gatesim; not applicable: antenna, levels, faults,
+    record
+
+The frozen check counts one cell added and one removed, the spare flop that
+returns under its register's name, and 26 nets rerouted. The open bench and
+gate-level items are the context, pairs and stacked runs on the latency
+bound, as for revision B, and the taken run passes on the RTL and both
+netlists.
+
+5 Not run
 =========
 
-The whole sign-off of revision C was not run, so timing, electrical rules,
-antennas, DRC and LVS, power and the bench on its netlists are unchecked by
-the sign-off command. The bench patch ``0004`` was not applied for these
-runs. Revision C is not part of ``make signoff`` or ``make all``.
+No ``make signoff`` of all three revisions from a clean checkout has been
+made, so revision C is in no release yet, and its recorded figures have not
+been compared by a later run.

@@ -75,6 +75,12 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 16 | revision C, metal    | a35f264    | sign-off, part | +12.5  | +5.7  |          | 0          | 59.3%  | 96,464 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 16 | revision C sign-off  | e5cbbf0    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 17 | release, revision A  | 82e75be    | sign-off       | +21.4  | +5.4  | 24 (0)   | 0          | 59.3%  | 96,415 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 17 | release, revision B  | 82e75be    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -125,5 +131,7 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 06-routing-and-first-signoff, 07-late-fixes-and-second-signoff,
 08-latency-bound-and-minimum-bursts, 09-slots-two, 10-surviving-mutants,
 11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
-14-release-1.0, 15-latency-condition and 16-revc-metal-eco. In the ECO rows, a partial sign-off ran only the checks that
-its record names, and the cells are counted with taps from the stage's report.
+14-release-1.0, 15-latency-condition, 16-revc-metal-eco and
+17-release-1.0.1. In the ECO rows, a partial sign-off ran only the checks
+that its record names, and the cells are counted with taps from the stage's
+report.

@@ -29,3 +29,18 @@ tsu_eco,setup_slack_ns,0.01936
 tsu_eco,synth_cells,70531
 tsu_eco,timed_endpoints,72578
 tsu_eco,wire_length_um,1.03754e+06
+tsu_revc,bench_latency_cycles,15
+tsu_revc,bench_traffic_gbps,470
+tsu_revc,cell_area_um2,14021.1
+tsu_revc,core_area_um2,40804.2
+tsu_revc,die_area_um2,42605.6
+tsu_revc,excepted_endpoints,1790
+tsu_revc,exceptions,25
+tsu_revc,hold_slack_ns,0.005398
+tsu_revc,max_delays_ns,0.709
+tsu_revc,period_ns,0.709
+tsu_revc,power_mw,133.074
+tsu_revc,setup_slack_ns,0.019421
+tsu_revc,synth_cells,70411
+tsu_revc,timed_endpoints,72582
+tsu_revc,wire_length_um,1.03792e+06

@@ -1,13 +1,20 @@
 # Tabora-TSU
 
-**Release 1.0.1** adds the limits' outline area goal, revision B's context
-and pairs runs at two thresholds, the latency bound stated as a condition on
-the framer's traffic, and a bench run at the edge of that condition. Its
-figures come from one `make signoff` on a clean checkout of the release
-commit, recorded in runs/ once made. Until then the sign-off figures below
-are those of release 1.0 (commit 6ff4455, runs/ record 14), whose RTL, layout
-scripts and ECO stage the release leaves unchanged. Neither revision is
-signed off.
+**Release 1.0.1 is commit 82e75be.** CI passed on a clean clone of it, and
+one `make signoff` on a fresh checkout of it gave **SIGNOFF OPEN** for both
+revision A and revision B (runs/, record 17). The figures below come from
+that run unless a line names another. Neither revision is signed off: what
+is open is listed below and in signoff/pending. The release adds the limits'
+outline area goal, revision B's context and pairs inputs at two thresholds,
+the latency bound stated as a condition on the framer's traffic, and a bench
+run at the edge of that condition.
+
+Revision C, a metal-only ECO on revision B's routed database that adds a
+sticky flag for framer cycles taken by releases (specification 17), is built
+after the release and is in no release yet. Its own whole sign-off, run once
+on the routed database of the stage at commit e5cbbf0, ended **SIGNOFF OPEN**
+with the base layers kept (runs/, record 16). Release 1.1, one `make signoff`
+of all three revisions, has not been made.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -27,24 +34,18 @@ counters sit behind AHB-Lite. The block carries two bursts a segment
 The routed layout is in runs/layout.png.
 
 Revision A, the frozen RTL of commit b5086c1 at SLOTS = 2, is routed in its 60%
-outline and through the whole sign-off, which ends **SIGNOFF OPEN**: every
-layout, timing, power, equivalence and crossing check passes, and what is open
-is the latency bound under stacked releases, with the checks that depend on
-every bench run passing. Revision B, which adds a held-entry threshold, is built
-as an ECO on revision A's routed database. Its sign-off in the release run ended
-**SIGNOFF FAIL** on one item alone, the record check, because runs/signoff.csv
-held no figures for revision B yet. The sign-off command has since recorded
-them itself (`--record` on the checks that make them, on the same layout),
-which left runs/signoff.csv unchanged.
-Every other check of revision B passed or stood open as listed. CI passed on a clean
-clone of 6ff4455, and one `make signoff` on a fresh checkout of it made the
-figures below (runs/, record 14). The RTL freeze is b5086c1, with the outline of
-the specification, section 15.
+outline and through the whole sign-off: every layout, timing, power,
+equivalence and crossing check passes, and what is open is the latency bound
+under stacked releases, with the checks that depend on every bench run
+passing. Revision B, which adds a held-entry threshold, is built as an ECO on
+revision A's routed database, and its sign-off leaves open the same items and
+one register of the equivalence check, listed as a fault of the tool. The RTL
+freeze is b5086c1, with the outline of the specification, section 15.
 
 ## Targets and results
 
 The figures come from one `make signoff` on a clean checkout of the release
-commit 6ff4455 (runs/, record 14), unless the last column names another
+commit 82e75be (runs/, record 17), unless the last column names another
 run. Revision B's figures come from the same run.
 
 | Target | Limit | Revision A | Revision B | Source |
@@ -58,11 +59,11 @@ run. Revision B's figures come from the same run.
 | Power, workload run, TT | | 133.2 mW (estimate) | 133.1 mW | sign-off |
 | Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | sign-off |
 | Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | sign-off, open; runs/ record 15 |
-| 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | bench |
+| 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | bench of e350578, runs/ record 09 |
 | Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
 | Utilization | 60% | 59.3% | 59.3% | own check |
 | SLVT share | <= 25% | 3.8% | 3.9% | own check |
-| Outline | 1.5:1 | 168.588 x 252.72 um (1.499:1) | same | sign-off goals |
+| Outline | 42,606 um2 at 1.5:1 | 168.588 x 252.72 um, 42,606 um2 (1.499:1) | same | sign-off goals |
 | Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | sign-off (`synth_cells`, placed cells), flow |
 | ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | own check |
 | ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | own check |
@@ -81,7 +82,7 @@ Closed:
 * the review of the two-slot change (doc/design_review.rst, S1 to S7 and the
   twelve open points) and the context model at both values (`make model`);
 * SLOTS as one header that synthesis, the bench and the flow read; the
-  short bench runs at SLOTS = 1 run in CI, where three fail as listed misses;
+  short bench runs at SLOTS = 1 run in CI, where four fail as listed misses;
 * a clock-path slew limit of 70 ps in both modes, met at every tree pin at
   each corner and mode by the tree's structure;
 * the whole flow and sign-off of revision A with every layout, timing, power
@@ -91,7 +92,15 @@ Closed:
   its sign-off configuration;
 * the hand-off views of both revisions (`make views`, `make eco-views`), each
   read in a fresh session, and the integration notes (doc/integration.rst);
-* CI in about 21 minutes on a clean clone.
+* revision C: specification 17 and interface 9, reference model, review
+  rows R38 to R43, RTL and bench patches (`eco/0003`, `eco/0004`, the taken
+  run passing), the metal-only stage built from eleven of revision B's spare
+  cells with no cell added, removed, moved or resized, its own checks, its
+  views, and one whole sign-off ending SIGNOFF OPEN: frozen passes with the
+  base layers kept, equivalence proves every register, setup +19.4 ps at SS,
+  hold +5.4 ps at FF, 0 DRC and LVS violations (runs/ record 16);
+* CI in about 12 minutes on a clean clone;
+* release 1.0.1 judged by one `make signoff` of both revisions (runs/ record 17).
 
 Open, each listed in signoff/pending with its figure:
 
@@ -124,6 +133,10 @@ Open, each listed in signoff/pending with its figure:
   same XOR function in another structure. The row starts with 'tool:'. `make
   eco-checks` proves the routed netlist equal to revision B's synthesized
   netlist register by register, and that netlist equal to the patched RTL.
+* Release 1.1: no `make signoff` of all three revisions from a clean
+  checkout has been made, so revision C's recorded figures have not been
+  compared by a later run. Revision C keeps revision B's latency misses
+  (context, pairs and stacked runs), listed in signoff/pending.
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
 
@@ -178,5 +191,5 @@ inputs' content, so a fresh checkout redoes only what changed.
 value, the flow from synthesis to GDS with `signoff run --early` on the
 placed design, equivalence of the routed netlist, the own checks, and
 `signoff run --only lock,design,bench,coverage,mutants`. On a clean clone of
-6ff4455 it took about 21 minutes on this machine with 8 threads and passed
+82e75be it took about 12 minutes on this machine with 8 threads and passed
 all 14 steps.
