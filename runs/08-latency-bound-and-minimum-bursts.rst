@@ -17,7 +17,7 @@ value built. The bench takes that value from ``TSU_SLOTS``.
 
 The runs were made with the bench of b35f902 on the frozen RTL at
 SLOTS = 1, once in Verilator by ``signoff run --only bench`` and once in
-Poppy by ``make bench``. Both gave the same verdicts, and their figures
+the project's simulator by ``make bench``. Both gave the same verdicts, and their figures
 differ by at most one cycle. Nine of eleven runs pass. The workload and
 context runs fail on latency alone:
 
@@ -66,7 +66,7 @@ against 641.9 Gb/s, as it must until the RTL for that value exists. The
 run also fails when the framer idles for one cycle inside the stream, which
 was tried once on a changed copy of the case file.
 
-The first run in Poppy hung in the resets run: a core reset record's fields
+The first run in the project's simulator hung in the resets run: a core reset record's fields
 were read by the spawned reset process after the framer lane had moved on
 to the next record, so the reset waited for a count taken from segment data.
 Verilator starts a spawned process at once and hid the fault. The bench now

@@ -33,7 +33,7 @@ comparison of the two synthesized netlists found 19 register inputs that
 differ: ``rx_ready``, ``u_back.u_launch.s7_flag``, ``read_data[7:0]``, and
 the nine new flops ``held_threshold[7:0]`` and ``release_above``.
 
-At SLOTS = 2, eqcheck stopped at the points that its simulation showed to
+At SLOTS = 2, the equivalence checker stopped at the points that its simulation showed to
 differ, and it left 12,157 points undecided. A sweep of every point
 (``search: points``) counted 19 differing points but named only 10. The
 comparison therefore runs in rounds (68894d4). Each round cuts the points
