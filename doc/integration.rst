@@ -350,6 +350,185 @@ VSS, with 133.2 mW in the workload run at TT, of which sign-off puts 61.5 mW
 in the RAMs. The chip's drop, from the package to the bumps, adds to the
 block's, and the chip's budget must allow for both.
 
+6.3 Power by group
+------------------
+
+The figures below divide the power of revision C's whole sign-off (runs,
+record 16) among the parts of the block. They come from the sign-off's own
+power analysis at TT, on the routed layout with its extracted parasitics
+and with the activity of the testbench's workload run at the signed-off
+period of 709 ps. That analysis gives 133.07 mW, of which 52.50 mW is the
+allowance of 1.5 mW for each of the 35 RAMs that the sign-off limits add
+whatever the activity. The remaining 80.57 mW is the power that the layout
+and the activity determine. Every figure that includes a RAM rests on the
+kit's typical-only RAM view and is an estimate.
+
+The kinds of power in each group are given below, in mW.
+
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Group                                   | Internal | Switching | Leakage | Total | Share |
++=========================================+==========+===========+=========+=======+=======+
+| Clock tree buffers (777)                | 2.89     | 7.27      | 0.00    | 10.16 | 7.6%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Clock gates (17 stage, 70 RAM port)     | 0.07     | 0.01      | 0.00    | 0.08  | 0.1%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Flip-flop clock pins (17,185)           | 20.68    |           |         | 20.68 | 15.5% |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| RAM clock pins, estimate                | 4.49     |           |         | 4.49  | 3.4%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| RAM other pins and leakage, estimate    | 0.04     | 0.03      | 4.51    | 4.57  | 3.4%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| RAM allowance in the sign-off limits    |          |           |         | 52.50 | 39.5% |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Flip-flop data (all but the clock pin)  | 7.62     | 3.82      | 0.06    | 11.49 | 8.6%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Combinational logic                     | 7.48     | 8.67      | 0.06    | 16.21 | 12.2% |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Hold buffers (15,478)                   | 1.13     | 0.78      | 0.00    | 1.91  | 1.4%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Other repair and port buffers (7,502)   | 1.30     | 9.67      | 0.02    | 10.98 | 8.3%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Spare, tie, tap and fill cells          | 0.00     | 0.00      | 0.00    | 0.00  | 0.0%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+| Total                                   | 45.68    | 30.24     | 4.65    | 133.07| 100%  |
++-----------------------------------------+----------+-----------+---------+-------+-------+
+
+The clock network is therefore 35.41 mW, 44% of the power that the
+activity determines. A buffer's switching power is that of the net it
+drives, so the tree's switching includes the clock wires and the input
+capacitance of every clock pin. The TT parasitics give 5.53 pF of wire on
+the 866 clock nets, 3.74 pF of it on the 594 nets that end at clock pins.
+A flip-flop's internal power includes
+that of its clock pin. The clock pin's share was found by running the same
+analysis again in OpenROAD, on the same database, parasitics, libraries
+and activity, which reproduces the sign-off's figure of every instance, and
+then removing the transitions from every flip-flop pin but the clock pin
+while keeping each pin's duty. The internal power that remains is the clock
+pin's, because the clock pin's power in the kit's tables depends on the
+states of D, SE, SI and QN but not on their transitions. RAM ports were
+split the same way, one port pin group at a time.
+
+The RAMs are divided by unit and by access below, in mW. Read power is
+that of the read clock pin, the read enable and address pins and the read
+data outputs, write power that of the write clock pin and the write pins,
+and idle power is the leakage. The typical view charges 1.345 pJ at each
+edge of a port's clock pin, and each port is clocked only in the cycles in
+which it reads or writes, so a port's power follows its access count. Of
+the other pins only the two enables are charged, 0.013 pJ a transition.
+The view lists the same energy for the address, data and mask pins, which
+the analysis does not charge. Counted at the workload's activity they would
+add 13.17 mW, 12.16 mW of it at the write data pins of the hold buffer's
+RAMs, which follow the launch stage's S7 register in every cycle.
+
++----------------------+--------+------+-------+------+-----------+-------+
+| RAMs                 | Macros | Read | Write | Idle | Allowance | Total |
++======================+========+======+=======+======+===========+=======+
+| Context store        | 3      | 2.19 | 2.19  | 0.39 | 4.50      | 9.27  |
++----------------------+--------+------+-------+------+-----------+-------+
+| Hold buffer, bank 0  | 8      | 0.10 | 0.04  | 1.03 | 12.00     | 13.18 |
++----------------------+--------+------+-------+------+-----------+-------+
+| Hold buffer, bank 1  | 8      | 0.03 | 0.01  | 1.03 | 12.00     | 13.06 |
++----------------------+--------+------+-------+------+-----------+-------+
+| Hold buffer, bank 2  | 8      | 0.00 | 0.00  | 1.03 | 12.00     | 13.03 |
++----------------------+--------+------+-------+------+-----------+-------+
+| Hold buffer, bank 3  | 8      | 0.00 | 0.00  | 1.03 | 12.00     | 13.03 |
++----------------------+--------+------+-------+------+-----------+-------+
+| Total                | 35     | 2.32 | 2.24  | 4.51 | 52.50     | 61.57 |
++----------------------+--------+------+-------+------+-----------+-------+
+
+The flip-flops and logic of each unit are given below, in mW. A flip-flop
+belongs to the unit that its name gives. The CRC24 rows hold the registers
+of the CRC24 terms, sums and checks, at S2 to S4 in the input stage and at
+S12 and S13 in the output stage. The east data register counts with them,
+because its input is the CRC24 merge. The tree column shares each tree buffer and gate evenly among the
+clock pins below it. Most logic cells carry only a number from synthesis,
+so each logic cell is given to the units of the register, RAM or port
+inputs that its output reaches, in equal parts for the loads of each net.
+The time bus row also holds the scan paths' logic.
+
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Unit                     | Flip-flops | Behind | Clock | Tree  | Data  | Logic |
+|                          |            | a gate | pins  |       |       |       |
++==========================+============+========+=======+=======+=======+=======+
+| Input stage              | 3,904      | 3,593  | 3.88  | 2.03  | 3.09  | 0.99  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| CRC24 check              | 657        | 657    | 0.70  | 0.35  | 0.79  | 3.02  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Context store            | 182        | 180    | 0.06  | 0.05  | 0.02  | 0.07  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Parser                   | 6,285      | 5,582  | 5.78  | 3.22  | 2.20  | 2.68  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Launch stage             | 1,978      | 0      | 3.32  | 1.39  | 1.14  | 0.85  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Hold buffer pool         | 148        | 0      | 0.26  | 0.10  | 0.00  | 1.11  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Editor                   | 1,468      | 0      | 2.48  | 1.01  | 1.58  | 2.13  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| CRC24 regeneration       | 800        | 0      | 1.32  | 0.53  | 1.06  | 4.23  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Output stage             | 1,102      | 0      | 1.81  | 0.73  | 1.52  | 0.95  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Register block           | 515        | 0      | 0.81  | 0.31  | 0.01  | 0.01  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Time bus, resets, spares | 146        | 0      | 0.25  | 0.09  | 0.07  | 0.01  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| RAM clock branches       |            |        |       | 0.43  |       |       |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Output ports             |            |        |       |       |       | 0.16  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Total                    | 17,185     | 10,012 | 20.68 | 10.24 | 11.49 | 16.21 |
++--------------------------+------------+--------+-------+-------+-------+-------+
+
+Only the front (S0 to S6) and the context bypass have stage clock gates.
+The launch stage, the editor, the output stage and the register block are
+clocked in every cycle. Of the flip-flops on ungated clocks, 1,940 load
+through an enable multiplexer, 1,104 of them in the launch stage. In the
+workload run the back end carries a segment in 65.6% of cycles.
+
+The repair buffers are named by the flow's resizer, and the table below
+gives where their loads lie, in mW. The hold buffers sit almost wholly on
+register and scan inputs, and none lies before the hold buffer's RAMs. The
+write data of the hold buffer follows the launch stage's S7 register in
+every cycle and reaches all 32 RAMs through setup repair buffers, although
+the banks write in fewer than 0.2% of cycles.
+
++------------------------------------------------+-------+-------+
+| Buffers                                        | Cells | Total |
++================================================+=======+=======+
+| Hold buffers, before register data inputs      |       | 1.08  |
++------------------------------------------------+-------+-------+
+| Hold buffers, before scan inputs               |       | 0.81  |
++------------------------------------------------+-------+-------+
+| Hold buffers, before context RAM inputs        |       | 0.02  |
++------------------------------------------------+-------+-------+
+| Hold buffers, all                              | 15,478| 1.91  |
++------------------------------------------------+-------+-------+
+| Setup repair buffers, before hold RAM inputs   |       | 4.62  |
++------------------------------------------------+-------+-------+
+| Setup repair buffers, before register inputs   |       | 3.87  |
++------------------------------------------------+-------+-------+
+| Setup repair buffers, other loads              |       | 0.09  |
++------------------------------------------------+-------+-------+
+| Setup repair buffers, all                      | 6,248 | 8.57  |
++------------------------------------------------+-------+-------+
+| Port buffers, outputs                          | 564   | 1.78  |
++------------------------------------------------+-------+-------+
+| Port buffers, inputs                           | 644   | 0.57  |
++------------------------------------------------+-------+-------+
+| Slew repair buffers                            | 46    | 0.06  |
++------------------------------------------------+-------+-------+
+
+These figures leave out glitch power, because the workload's activity comes
+from a simulation without cell delays. The SLVT cells are 3,746 of the
+96,464 standard cells (3.9%) and take 2.45 mW, 0.04 mW of it leakage. The
+cells other than the RAMs leak 0.14 mW in all.
+
+``scripts/power_split.tcl`` makes the split run into build/power/, and
+``scripts/power_breakdown.py`` prints these tables from the sign-off run's
+power table, netlist and activity and that split run. It fails when the
+groups do not add up to the run's power within 0.1%, or when an instance
+falls into no group.
+
 7 RAM abstract
 ==============
 
