@@ -1039,8 +1039,10 @@ the earlier run of its name. Its nine runs are below.
 +------------+--------------------------------------------------------------------+
 | forms      | every form and event type, look-alikes, all control word           |
 |            | positions, carries and borrows, CAL of both signs, EDIT off,       |
-|            | IPv6 first bursts of 32 words opened alone at position 7, whose    |
-|            | closing word five segments on decides the trailer in word 31       |
+|            | EDIT cleared while bursts are held and set again (next burst a new |
+|            | packet or the packet's own, at EDIT 0 and 1), IPv6 first bursts of |
+|            | 32 words opened alone at position 7, whose closing word five       |
+|            | segments on decides the trailer in word 31                         |
 +------------+--------------------------------------------------------------------+
 | hold       | held first bursts of 8 to 32 words, next burst at every distance,  |
 |            | new packet, CRC24 error, not an event, trailer beyond reach,       |

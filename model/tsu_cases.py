@@ -1309,6 +1309,12 @@ def run_forms():
         place(event_frame(run, form, vlan), rng.randrange(CHANNELS))
     finish(run)
 
+    # EDIT cleared while bursts are held, and set again, kept off the run's
+    # random stream so that the cases behind it keep their bytes
+    state = rng.getstate()
+    edit_while_held(run)
+    rng.setstate(state)
+
     # look-alikes and long messageLength values, kept off the run's random
     # stream so that the cases behind them keep their bytes
     state = rng.getstate()
@@ -1331,6 +1337,58 @@ def run_forms():
         long_first_burst(run, vlan, length, "end", ahead)
     finish(run)
     return run
+
+
+def edit_while_held(run):
+    """Three IPv6 first bursts held while EDIT is 1, then EDIT cleared before
+    their channels' next bursts and set again (interface 5.1). While EDIT is
+    0, a held burst whose next burst starts a new packet leaves unedited
+    directly ahead of it and is not counted in TRUNCATED, and the new packet,
+    whose first burst would be held, passes unedited; a held burst whose next
+    burst continues its packet leaves unedited with it. With EDIT set again
+    before the third channel's next burst, which starts a new packet, that
+    held burst is counted in TRUNCATED and the new packet is held and edited.
+    Each step drains before the next, so that no two releases stack."""
+    rng = run.rng
+    new_packet, continued, again, behind = rng.sample(range(CHANNELS), 4)
+    held = {}
+    for channel in (new_packet, continued, again):
+        frame, sizes = held_frame(run, rng.random() < 0.5, 8, 10)
+        held[channel] = run.bursts_of(channel, frame, sizes)
+        run.send(held[channel][0])
+    # an unheld burst behind them: once it has left, all three are decided
+    run.packet(behind, short_frame(run), [8])
+    run.quiesce()
+    run.check_registers(("HOLDS", "HELD", "EDITED", "TRUNCATED"))
+    run.sync()
+    run.set_edit(0)
+    run.sync()
+    frame, sizes = held_frame(run, rng.random() < 0.5, 8, 10)
+    run.packet(new_packet, frame, sizes)
+    run.quiesce()
+    run.check_registers()
+    run.sync()
+    for item in held[continued][1:]:
+        run.send(item)
+    run.quiesce()
+    run.check_registers()
+    run.sync()
+    run.set_edit(1)
+    run.sync()
+    # the new packet's first burst is held in turn; its next burst comes
+    # 8 idle cycles later, so that the two releases keep to the latency
+    # condition of specification 14.3
+    frame, sizes = held_frame(run, rng.random() < 0.5, 8, 10)
+    first, *rest = run.bursts_of(again, frame, sizes)
+    run.send(first)
+    run.control(0)
+    run.end_segment()
+    run.gap(8)
+    for item in rest:
+        run.send(item)
+    run.quiesce()
+    run.check_registers()
+    run.sync()
 
 
 def run_hold():

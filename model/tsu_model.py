@@ -426,7 +426,9 @@ class TsuModel:
 
         if burst.sop:
             if state.held is not None:
-                self._release_unedited(state, truncated=True)
+                # while EDIT is 0 the held burst leaves unedited and uncounted
+                # (interface 5.1); the EDIT value is that of this burst's cycle
+                self._release_unedited(state, truncated=bool(self.edit_enable))
             state.open = True
             state.packet = burst.packet
         elif not state.open:
