@@ -94,3 +94,43 @@ function-passing:
 	python3 scripts/passing_runs.py design.json signoff/pending > $(PASSING_DIR)/design.json
 	signoff run signoff/tsu.toml -D design_file=$(PASSING_DIR)/design.json \
 	    --only coverage,mutants -j $(THREADS) --out $(PASSING_DIR)/signoff
+
+# The same for revisions B and C, on their patched copies and with the rows
+# of their own configurations
+.PHONY: eco-function-passing revc-function-passing
+eco-function-passing revc-function-passing: %-function-passing: %-function-passing-design
+	signoff run signoff/$(if $(filter eco,$*),tsu_eco,tsu_revc).toml \
+	    -D design_file=build/$*/function-passing/design.json \
+	    --only coverage,mutants -j $(THREADS) --out build/$*/function-passing/signoff
+
+# The draw over all modules seldom falls on the few lines that the patches
+# add, so these runs draw again with the mutants held to one changed module
+# and its parents, every other branch of the hierarchy kept as written, from
+# several seeds. They are for the record.
+ECO_UNITS       := tsu_regs tsu_launch tsu_rx
+LOGIC_SEEDS     ?= 1 2 3 4 5 6
+KEEP_tsu_regs   := tsu_front tsu_back tsu_reset_sync tsu_sync
+KEEP_tsu_launch := tsu_front tsu_regs tsu_reset_sync tsu_edit tsu_hold tsu_tx
+KEEP_tsu_rx     := tsu_back tsu_regs tsu_reset_sync tsu_ctx tsu_parse tsu_clock_gate
+
+.PHONY: eco-logic-mutants revc-logic-mutants
+eco-logic-mutants revc-logic-mutants: %-logic-mutants: %-function-passing-design
+	@config=$(if $(filter eco,$*),tsu_eco,tsu_revc); \
+	$(foreach unit,$(ECO_UNITS),$(foreach seed,$(LOGIC_SEEDS), \
+	    dir=build/$*/logic-mutants/$(unit)-$(seed); mkdir -p $$dir; \
+	    { echo "include = [\"signoff/$$config.toml\"]"; echo "name    = \"$${config}_$(unit)\""; \
+	      for module in $(KEEP_$(unit)); do echo; echo "[[mutants.keep]]"; \
+	        echo "module = \"$$module\""; echo "reason = \"draws held to $(unit), which the patches change\""; \
+	      done; } > $$dir/config.toml; \
+	    signoff run $$dir/config.toml -D design_file=build/$*/function-passing/design.json \
+	        --only mutants --seed $(seed) -j $(THREADS) --out $$dir/signoff > $$dir/run.log 2>&1; \
+	    grep -q 'fail keep/' $$dir/run.log && { grep 'fail keep/' $$dir/run.log; exit 1; }; \
+	    python3 scripts/eco_mutants.py $$dir/signoff/mutants/mutants.csv build/$*/src rtl || exit 1; \
+	))
+
+.PHONY: eco-function-passing-design revc-function-passing-design
+eco-function-passing-design revc-function-passing-design: %-function-passing-design:
+	$(MAKE) --no-print-directory $*-source
+	mkdir -p build/$*/function-passing
+	python3 scripts/passing_runs.py build/$*/src/design.json signoff/pending \
+	    $(if $(filter eco,$*),tsu_eco,tsu_revc) > build/$*/function-passing/design.json

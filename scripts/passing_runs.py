@@ -8,10 +8,12 @@ import re
 import sys
 
 design_path, pending_path = sys.argv[1:3]
+# the configuration whose rows count: tsu (revision A), tsu_eco, tsu_revc
+name = sys.argv[3] if len(sys.argv) > 3 else "tsu"
 
 listed = set()
 for line in open(pending_path):
-    match = re.match(r"tsu:bench:run/test=(\w+)\s", line)
+    match = re.match(re.escape(name) + r":bench:run/test=(\w+)\s", line)
     if match:
         listed.add(match.group(1))
 

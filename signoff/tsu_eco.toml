@@ -3,7 +3,13 @@
 # ============================================================================
 
 include = ["signoff/tsu.limits.toml", "signoff/tsu.power.toml"]
-design  = "build/eco/src/design.json"
+design  = "$design_file"
+
+# make eco-function-passing points this at a copy of the patched copy's
+# design file without the runs that fail as listed misses, to measure
+# coverage and mutants; that run is not the sign-off
+[vars]
+design_file = "build/eco/src/design.json"
 
 # Revision B is the ECO of revision A's routed database, and the design file
 # is that of the patched copy of the sources

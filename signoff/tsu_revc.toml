@@ -3,7 +3,13 @@
 # ============================================================================
 
 include = ["signoff/tsu.limits.toml", "signoff/tsu.power.toml"]
-design  = "build/revc/src/design.json"
+design  = "$design_file"
+
+# make revc-function-passing points this at a copy of the patched copy's
+# design file without the runs that fail as listed misses, to measure
+# coverage and mutants; that run is not the sign-off
+[vars]
+design_file = "build/revc/src/design.json"
 
 # Revision C is a metal-only ECO of revision B's routed database, and the
 # design file is that of its own patched copy of the sources
