@@ -152,9 +152,6 @@ Known weak points:
   end 0.076 um clear of the signal pins, where the kit's view leaves 0.024 um.
   The RAM's supplier must confirm it.
 * Hold margin at sign-off is a few picoseconds at FF (table).
-* The reference model counts TRUNCATED for a burst with SOP behind a held
-  burst while EDIT is 0, where the RTL and the interface do not; no run
-  clears EDIT while a burst is held.
 * The revision B bench accepts a low `rx_ready` that follows a transfer, a
   revision A low cycle, or idle ready cycles after one, outside the stretches
   that its cases mark as below capacity.
@@ -181,6 +178,8 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make own-checks`, `make eco-checks`, `make revc-checks` | the project's own checks of each revision |
 | `make signoff` | the three revisions rebuilt, their own checks and the three sign-off runs |
 | `make function-passing` | coverage and mutants on the runs that pass, for the record |
+| `make eco-function-passing`, `make revc-function-passing` | the same for revisions B and C on their patched copies |
+| `make eco-logic-mutants`, `make revc-logic-mutants` | mutants drawn in each module that the patches change, listing those on the added lines |
 | `make bench`, `make bench-slots1`, `make bench-slots2` | the bench in the simulator, at the header's SLOTS or the one named |
 | `make revc-bench` | revision C's bench on its patched copy, `build/revc/src` |
 | `make equivalence` | the routed netlist proved equal to the RTL |
