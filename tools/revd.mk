@@ -1,0 +1,61 @@
+# ============================================================================
+# revd.mk : synthesis, equivalence and testbench of revision D
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ----------------------------------------------------------------------------
+
+# Revision D is synthesized from its own copy with the script and settings
+# of revision A
+REVD_SYNTH_DIR := $(REVD_BUILD)/synth
+revd_rtl        = $$(python3 flow/eco_design.py --files $(REVD_SRC)/design.json)
+
+.PHONY: revd-synth
+revd-synth: $(REVD_BUILD)/synth.v
+
+$(eval $(call content_stamp,$(REVD_STAMP_DIR)/synth_script,tools/synth.tcl tools/tools.mk tools/revd.mk))
+
+$(REVD_BUILD)/synth.v: $(REVD_STAMP_DIR)/source_rtl.sha $(REVD_STAMP_DIR)/synth_script.sha
+	mkdir -p $(REVD_SYNTH_DIR)
+	rm -rf $(REVD_SYNTH_DIR)/stages
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(revd_rtl)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_SDC=$(REVD_SDC) SYNTH_THREADS=$(THREADS) \
+	SYNTH_RESULTS=$(REVD_BUILD) SYNTH_WORK=$(REVD_SYNTH_DIR) \
+	$(GATESYN) --run-record $(REVD_SYNTH_DIR)/synth.run.json tools/synth.tcl \
+	    > $(REVD_SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -n 30 $(REVD_SYNTH_DIR)/synth.log; exit 1; }
+	sed -n 's/^Note: \[FLOW-040\] /estimate                 /p' $(REVD_SYNTH_DIR)/synth.log >> $(REVD_BUILD)/synth_cells.txt
+	grep -h "PROOF-001" $(REVD_SYNTH_DIR)/synth.log || true
+	cat $(REVD_BUILD)/synth_cells.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# ----------------------------------------------------------------------------
+
+# As for revision A: the routed netlist with its stitched chains against the
+# patched RTL, with the hints of the copy's synthesis, the test inputs held
+# and scan_out taken off both sides
+.PHONY: revd-equivalence
+revd-equivalence: EQ_SCAN = 1
+revd-equivalence: EQ_DIR = $(REVD_BUILD)/equivalence
+revd-equivalence: export EQ_JOB = $(eq_job)
+revd-equivalence: revd-final
+	$(call eq_run,$(REVD_BUILD)/6_final.v,$(revd_rtl),$(REVD_SYNTH_DIR)/stages)
+
+# ----------------------------------------------------------------------------
+# Testbench of the patched copy
+# ----------------------------------------------------------------------------
+
+# Revision C's bench as the copy holds it, with the copy's RTL, bench, macro
+# model, case files and runs, and the copy's include folder ahead of rtl/
+REVD_BENCH_DIR ?= $(REVD_BUILD)/bench
+
+.PHONY: revd-bench
+revd-bench:
+	$(MAKE) --no-print-directory revd-source
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REVD_BENCH_DIR) \
+	    BENCH_SIM='$(BENCH_SIM) -I$(REVD_SRC)/rtl -DTSU_CASE_DIR=\"$(REVD_SRC)/tests/cases/\"' \
+	    RTL="$$(python3 flow/eco_design.py --files $(REVD_SRC)/design.json)" \
+	    BENCH_TB="$(REVD_SRC)/tb/tsu_tb_pkg.sv $(REVD_SRC)/tb/tsu_tb.sv" \
+	    MACRO_MODEL=$(REVD_SRC)/rtl/macros/fakeregfile_128x64.v \
+	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(REVD_SRC)/design.json | tr '\n' ' ')"
