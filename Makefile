@@ -35,7 +35,7 @@ endef
 FORCE:
 
 .PHONY: all
-all: final views power-sources eco eco-views revc revc-views
+all: final views power-sources eco eco-views revc revc-views revd revd-views revd-power-sources
 
 include tools/tools.mk
 include flow/flow.mk
@@ -44,6 +44,8 @@ include flow/eco_views.mk
 include flow/revc.mk
 include flow/revc_views.mk
 include tools/revc.mk
+include flow/revd.mk
+include tools/revd.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -66,6 +68,7 @@ ci:
 SIGNOFF_OUT      ?= build/signoff/tsu
 SIGNOFF_ECO_OUT  ?= build/signoff/tsu_eco
 SIGNOFF_REVC_OUT ?= build/signoff/tsu_revc
+SIGNOFF_REVD_OUT ?= build/signoff/tsu_revd
 
 .PHONY: signoff own-checks
 own-checks: final
@@ -74,15 +77,17 @@ own-checks: final
 	$(MAKE) reset-check
 	$(MAKE) clock-check
 
-# Revision B is the ECO on revision A's database and revision C the
-# metal-only ECO on revision B's, each with its own checks and
-# configuration. The three runs are made one after the other, whatever the
-# earlier ones give.
-signoff: own-checks eco-checks revc-checks views eco-views revc-views power-sources
+# Revision B is the ECO on revision A's database, revision C the
+# metal-only ECO on revision B's, and revision D revision C's function laid
+# out afresh, each with its own checks and configuration. The four runs are
+# made one after the other, whatever the earlier ones give.
+signoff: own-checks eco-checks revc-checks revd-checks views eco-views revc-views revd-views \
+         power-sources revd-power-sources
 	signoff run signoff/tsu.toml -j $(THREADS) --out $(SIGNOFF_OUT); first=$$?; \
 	signoff run signoff/tsu_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT); second=$$?; \
 	signoff run signoff/tsu_revc.toml -j $(THREADS) --out $(SIGNOFF_REVC_OUT); third=$$?; \
-	exit $$((first || second || third))
+	signoff run signoff/tsu_revd.toml -j $(THREADS) --out $(SIGNOFF_REVD_OUT); fourth=$$?; \
+	exit $$((first || second || third || fourth))
 
 # Coverage and mutants need every run to pass. While runs fail as listed
 # misses, this measures both on the other runs, for the record only.

@@ -69,6 +69,18 @@ step floorplan   make check-floorplan CHECK_DB=build/tsu/6_final.odb
 step scan        make scan-check SCAN_NETLIST=build/tsu/6_final.v
 step clocks      make clock-check
 
+# Revision D's flow from its patched copy to GDS
+step revd-synth       make revd-synth
+step revd-place       make revd-place
+step revd-early       signoff run signoff/tsu_revd.toml --early build/revd/3_place.def --out "$out/revd-early"
+step revd-cts         make revd-cts
+step revd-groute      make revd-groute
+step revd-route       make revd-route
+step revd-final       make revd-final
+step revd-equivalence make revd-equivalence
+step revd-floorplan   make check-floorplan CHECK_DB=build/revd/6_final.odb LOG_DIR=build/revd/logs
+step revd-scan        make scan-check SCAN_NETLIST=build/revd/6_final.v SCAN_DIR=build/revd/scan_check
+
 # Sign-off of the function. Items that fail but stand in signoff/pending
 # leave it open, which passes here. The whole sign-off runs in make signoff.
 step signoff     signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff"
