@@ -327,3 +327,53 @@ describes, made by ``make revc-bench`` on the patched copy.
 |     |          | it loses a set that falls between the two   | acted, and HOLDS and HELD remain the counts | after a set reads 0 until the   |
 |     |          | accesses.                                   | (specification 17.3, interface 9.2).        | next set                        |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+
+The findings below were worked through revision D's plan (specification
+18) before its RTL patch was judged on a layout. The revision D bench runs
+are revision C's runs on the copy with all five patches, in the simulator.
+
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| Id  | Severity | Failing case                                | Fix                                         | Covered by                      |
++=====+==========+=============================================+=============================================+=================================+
+| R44 | serious  | A gate whose enable is narrower than a      | The S8 enable is the granted cycle with a   | revision D bench on the patched |
+|     |          | register's load condition drops a load. The | part in S7 or a release due for a start     | copy: every run as on revision  |
+|     |          | S8 gate cannot use the launch decision      | from S6, which holds every launch, and each | C, and port traces equal to     |
+|     |          | itself, which comes too late for a gate.    | register keeps its own load condition       | revision C's in every cycle of  |
+|     |          |                                             | (specification 18.3).                       | every run at both SLOTS values, |
+|     |          |                                             |                                             | but for the ID and idle tx_data |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R45 | serious  | The hold write data is held at 0 outside    | The enable is S7's valid flag and the held  | revision D hold, context and    |
+|     |          | held parts. A write in a cycle whose enable | flag of the part in S7, the same term that  | pairs runs: every released word |
+|     |          | is low would store zeros in a held burst.   | makes the write (specification 18.3).       | is compared with the model;     |
+|     |          |                                             |                                             | bytes equal to revision C's     |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R46 | moderate | Each new gate adds a level to its branch of | No new gate sits on a port register, so the | revision D sign-off: clocks     |
+|     |          | the clock tree, and the tree builder        | ports keep revision C's clocking            | (port skew) and slack (hold at  |
+|     |          | balances gated against free branches        | (specification 18.4).                       | FF); the own clock slew check   |
+|     |          | coarsely, which moves skew, hold and port   |                                             | at every tree pin. Not yet run  |
+|     |          | skew.                                       |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R47 | moderate | The S8 enable is about five gate levels     | Kept, to be judged on the routed layout;    | revision D sign-off: slack,     |
+|     |          | from flip-flops and reaches a gate whose    | the fallback is an enable from the S7 valid | gating checks at SS. Not yet    |
+|     |          | clock arrives ahead of the registers', so   | flag alone (specification 18.3).            | run                             |
+|     |          | the gating check may bind before the        |                                             |                                 |
+|     |          | registers' setup does.                      |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R48 | moderate | A gate that stays shut in shift mode stops  | Every new gate takes test_mode, which shift | revision D own scan check,      |
+|     |          | the scan chains through its registers.      | mode holds high (specification 18.3).       | flushing every chain of the     |
+|     |          |                                             |                                             | final netlist; shift mode       |
+|     |          |                                             |                                             | timing in its sign-off. Not yet |
+|     |          |                                             |                                             | run                             |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R49 | minor    | tx_data while tx_valid is low differs from  | Kept: no segment is presented then          | port trace comparison of the    |
+|     |          | revision C, since S9 to S12 now hold their  | (interface 10).                             | revision D bench runs           |
+|     |          | last part.                                  |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R50 | minor    | A register with a reset value behind a new  | Every new enable is ORed with the reset     | four-state reset check on the   |
+|     |          | gate would keep a stale value through a     | (specification 18.3).                       | patched copy; revision D resets |
+|     |          | reset with the gate shut.                   |                                             | run                             |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R51 | minor    | The savings rest on revision C's activity   | The goal is judged by revision D's own      | revision D sign-off: power and  |
+|     |          | and on the typical-only RAM view, so the    | sign-off power run on the same workload     | goals. Not yet run              |
+|     |          | plan's figures are estimates.               | traffic (specification 18.5).               |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+

@@ -732,3 +732,22 @@ sections 7 and 8.4.
 A clear removes every earlier set, also one that software has not read yet,
 so a set that falls between a read of the flag and the write that clears it
 is not seen. HOLDS and HELD remain the counts.
+
+10 Revision D
+=============
+
+Revision D is laid out afresh from revision C's function with less power.
+Its ports, pin order, stream formats, handshakes and registers are those of
+revision C (section 9), and only the two points below differ.
+
++----------------------------------+----------------------------------+----------------------------------+
+| Point                            | Revision C                       | Revision D                       |
++==================================+==================================+==================================+
+| ID (0x000)                       | 0x54535543                       | 0x54535544                       |
++----------------------------------+----------------------------------+----------------------------------+
+| ``tx_data`` while ``tx_valid``   | whatever the output stages       | the last part that the output    |
+| is low                           | loaded                           | stages held                      |
++----------------------------------+----------------------------------+----------------------------------+
+
+A segment is presented only in a cycle with ``tx_valid`` high (3.2), so in
+every revision the gearbox reads ``tx_data`` and ``tx_ctrl`` only then.

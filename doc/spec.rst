@@ -2158,3 +2158,134 @@ copies whose clear wins and whose flag is not sticky were run again and
 failed with 20 and 127 errors, and the other copies were run on the earlier
 patch set only. Coverage and mutants were not measured, since the sign-off
 takes them only when every run passes.
+
+18 Revision D
+=============
+
+18.1 Function
+-------------
+
+Revision D is the stepping after revision C and the first to be laid out
+afresh since revision A. It has revision C's function, ports, pin order and
+outline, so that the top level takes it in place of revision C, and it
+draws at least 10% less power in the workload run. At the ports it behaves
+as revision C cycle for cycle, with two exceptions. ID reads 0x54535544, so
+that software can tell the stepping. ``tx_data`` carries no meaning while
+``tx_valid`` is low (interface 10), and in those cycles revision D repeats
+the last part that the stages S9 to S12 held, where revision C shows
+whatever the stages loaded.
+
+The latency path keeps its 12 cycles. No change adds a cycle, and the
+latency misses under stacked releases stay as revision C has them (14.3).
+
+18.2 Where the power goes
+-------------------------
+
+The integration notes (section 6.3) divide revision C's power in its whole
+sign-off (133.07 mW at TT in the workload run) by group and kind. The
+figures that set the plan are below, in mW.
+
++-----------------------------------------------+--------+--------------------------------------+
+| Group                                         | Power  | Can revision D change it?            |
++===============================================+========+======================================+
+| RAM allowance of the limits, 1.5 mW a macro   | 52.50  | no                                   |
++-----------------------------------------------+--------+--------------------------------------+
+| RAM leakage                                   | 4.51   | no                                   |
++-----------------------------------------------+--------+--------------------------------------+
+| Flip-flop clock pins                          | 20.68  | by gating idle registers             |
++-----------------------------------------------+--------+--------------------------------------+
+| Clock tree buffers and gates                  | 10.24  | by gating, and by the tree's leaves  |
++-----------------------------------------------+--------+--------------------------------------+
+| Combinational logic                           | 16.21  | by holding idle inputs still         |
++-----------------------------------------------+--------+--------------------------------------+
+| Flip-flop data                                | 11.49  | by holding idle inputs still         |
++-----------------------------------------------+--------+--------------------------------------+
+| Repair and port buffers, 4.62 of it on the    | 10.98  | by holding the hold write data still |
+| hold buffer's write data                      |        |                                      |
++-----------------------------------------------+--------+--------------------------------------+
+| Hold buffers                                  | 1.91   | by the tree's skew                   |
++-----------------------------------------------+--------+--------------------------------------+
+| RAM clock pins and other pins                 | 4.56   | little, each port is clocked only    |
+|                                               |        | when it is accessed                  |
++-----------------------------------------------+--------+--------------------------------------+
+
+The goal of 119.8 mW asks for 13.3 mW. Since 57.0 mW cannot change, that is
+17.5% of the rest. The front (S0 to S6) and the context bypass are the only
+gated stages of revision C. The launch stage, the editor, the output stage
+and the register block, 5,863 flip-flops, are clocked in every cycle,
+although the back end carries a segment in 65.6% of the workload's cycles.
+The hold buffer's write data follows the S7 part register in every cycle
+and reaches all 32 RAMs through repair buffers, while the banks write in
+fewer than 0.2% of cycles.
+
+18.3 Changes
+------------
+
+The RTL changes are the patch ``eco/0005-power.patch``, applied after
+``0001`` to ``0004``. Every new clock gate is an instance of the block's
+gate cell, opened by ``test_mode`` and in reset, and each register keeps its
+own load condition, so a gate only withholds edges in which the register
+would have kept its value or loaded a value that nothing reads. Every
+enable comes from flip-flops. The changes and their estimated savings are
+below. The savings apply the workload run's measured gate openings and
+toggle rates to the table of 18.2, and are estimates until revision D's own
+sign-off measures its power.
+
++--------------------------------------------+----------------------------------------+---------+
+| Change                                     | Group and cost                         | Saving  |
++============================================+========================================+=========+
+| Hold write data held at 0 unless S7 holds  | repair buffers and hold pool logic;    | 4.6 to  |
+| a part of a held burst (toggling bits on   | 512 AND gates and an enable three gate | 5.6     |
+| the bus fall from 166 to 2 a cycle)        | levels from flip-flops on the data     |         |
+|                                            | side of the write rotation, whose      |         |
+|                                            | paths had 25.8 ps at SS                |         |
++--------------------------------------------+----------------------------------------+---------+
+| Gates on the S7 part registers and the     | launch stage clock pins and tree; the  | 1.4     |
+| record copies                              | S7 gate opens in 70.7% of cycles       |         |
++--------------------------------------------+----------------------------------------+---------+
+| Stage gates on S8 to S12, each opened by   | launch, editor and output stage clock; | 2.8 and |
+| the stage before's valid flag; S13, the    | the S8 enable is about five gate       | about   |
+| east port register, stays on the free      | levels deep                            | 0.8 of  |
+| clock                                      |                                        | data    |
++--------------------------------------------+----------------------------------------+---------+
+| Gates on the editor's sum and fold         | editor, hold pool, register block and  | 1.4     |
+| registers, the hold flags and count, the   | input stage clock; each opens in under |         |
+| register block's configuration and read    | 1% of cycles but the input stage's     |         |
+| data, and the arrival-time registers       | head time (65.4%)                      |         |
++--------------------------------------------+----------------------------------------+---------+
+| Layout: the tree's leaf buffers and hold   | tree and hold buffers; no RTL          | 0.5 to  |
+| repair at the same slew limit              |                                        | 2       |
++--------------------------------------------+----------------------------------------+---------+
+
+The RTL changes sum to about 11.8 mW, and the layout is to give the rest.
+``release_above`` and TAKEN stay on ungated leaves, since they load in every
+cycle (17.6). Registers on the S0 to S1 paths (29 to 33 ps of slack in
+revision C) and groups of under 0.05 mW are left as they are.
+
+18.4 What stays
+---------------
+
+Revision D keeps every target of the limits with the same OCV, uncertainty
+and port budgets, the clock-path slew limit of 14.2, IR drop within 3%,
+SLVT at most 25%, M1 to M7 for signals, scan, and the outline, pins, pin
+order, macro places and power grid of revision A, which revisions B and C
+kept. A new gate adds a level to its branch of the clock tree, which the
+tree builder balances against the free branches. No new gate sits on a
+port register, so the ports keep revision C's clocking.
+
+18.5 Verification
+-----------------
+
+The bench is revision C's, with ``eco/0002`` and ``eco/0004`` unchanged. The
+model takes ``--revision D`` and treats it as revision C but for the ID, so
+that its case files differ from revision C's only in the 22 ID reads, and
+the workload run's traffic is exactly revision C's. ``eco/0005`` sets the
+bench's copy of the ID. Every run gives on revision D the result it gives
+on revision C. The port traces of both copies, compared cycle by cycle in
+every run at both SLOTS values, differ only in the ID read data and in
+``tx_data`` while ``tx_valid`` is low. This comparison covers the runs'
+inputs and no others: no proof shows the two revisions equal at the ports.
+Revision D's routed netlist is proved equal to its patched RTL, and its
+sign-off judges the drop-in with a [frozen] table that starts from revision
+C's routed DEF and keeps its pins, pin order and outline, with the goal
+``power_mw`` at most 119.8.
