@@ -81,6 +81,12 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 17 | release, revision B  | 82e75be    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 18 | release, revision A  | e3df5ba    | sign-off       | +21.4  | +5.4  |          | 0          | 59.3%  | 96,415 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 18 | release, revision B  | e3df5ba    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 18 | release, revision C  | e3df5ba    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -125,13 +131,20 @@ The bench runs on the RTL are listed below.
 | 15 | benches of nine runs | pre-commit | revision B's stacked run: context 19 cycles at 0 and |
 |    |                      |            | 1 (338 and 342 over), pairs 20 (18 and 23 over)      |
 +----+----------------------+------------+------------------------------------------------------+
+| 18 | forms run, EDIT      | 2d89969    | passes on revisions A, B and C at 15 cycles; with    |
+|    | cleared while held   |            | the old model's input TRUNCATED reads low, twice     |
++----+----------------------+------------+------------------------------------------------------+
+| 18 | coverage and mutants | 2d89969,   | revisions B and C: 100% lines and branches, 28 of 30 |
+|    | on passing runs      | pre-commit | and 19 of 20; draws held to the patched modules put  |
+|    |                      |            | 27 and 34 mutants on patched lines, all caught       |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,
 06-routing-and-first-signoff, 07-late-fixes-and-second-signoff,
 08-latency-bound-and-minimum-bursts, 09-slots-two, 10-surviving-mutants,
 11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
-14-release-1.0, 15-latency-condition, 16-revc-metal-eco and
-17-release-1.0.1. In the ECO rows, a partial sign-off ran only the checks
+14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
+17-release-1.0.1 and 18-release-1.1. In the ECO rows, a partial sign-off ran only the checks
 that its record names, and the cells are counted with taps from the stage's
 report.

@@ -1,20 +1,18 @@
 # Tabora-TSU
 
-**Release 1.0.1 is commit 82e75be.** CI passed on a clean clone of it, and
-one `make signoff` on a fresh checkout of it gave **SIGNOFF OPEN** for both
-revision A and revision B (runs/, record 17). The figures below come from
-that run unless a line names another. Neither revision is signed off: what
-is open is listed below and in signoff/pending. The release adds the limits'
-outline area goal, revision B's context and pairs inputs at two thresholds,
-the latency bound stated as a condition on the framer's traffic, and a bench
-run at the edge of that condition.
+**Release 1.1 is commit e3df5ba.** CI passed on a clean clone of it, and one
+`make signoff` on a fresh checkout of it gave **SIGNOFF OPEN** for revision
+A, revision B and revision C (runs/, record 18). The figures below come from
+that run unless a line names another. No revision is signed off: what is
+open is listed below and in signoff/pending. The release adds revision C, a
+metal-only ECO with a sticky flag for framer cycles taken by releases
+(specification 17), the reference model's TRUNCATED count as the interface
+gives it with a bench part that clears EDIT while bursts are held, and
+coverage and mutants of the logic that the ECOs added.
 
-Revision C, a metal-only ECO on revision B's routed database that adds a
-sticky flag for framer cycles taken by releases (specification 17), is built
-after the release and is in no release yet. Its own whole sign-off, run once
-on the routed database of the stage at commit e5cbbf0, ended **SIGNOFF OPEN**
-with the base layers kept (runs/, record 16). Release 1.1, one `make signoff`
-of all three revisions, has not been made.
+Revision D, an all-layer stepping of revision C's function for at least 10%
+less power (specification 18), is being built after the release and is in
+no release yet.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -39,37 +37,39 @@ equivalence and crossing check passes, and what is open is the latency bound
 under stacked releases, with the checks that depend on every bench run
 passing. Revision B, which adds a held-entry threshold, is built as an ECO on
 revision A's routed database, and its sign-off leaves open the same items and
-one register of the equivalence check, listed as a fault of the tool. The RTL
-freeze is b5086c1, with the outline of the specification, section 15.
+one register of the equivalence check, listed as a fault of the tool.
+Revision C, built from eleven of revision B's spare cells with no cell added,
+removed, moved or resized, keeps the base layers, proves equal to its RTL
+and leaves open the same latency items. The RTL freeze is b5086c1, with the
+outline of the specification, section 15.
 
 ## Targets and results
 
 The figures come from one `make signoff` on a clean checkout of the release
-commit 82e75be (runs/, record 17), unless the last column names another
-run. Revision B's figures come from the same run.
+commit e3df5ba (runs/, record 18), unless the last column names another run.
 
-| Target | Limit | Revision A | Revision B | Source |
-|---|---|---|---|---|
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +21.4 ps (func, SS) | +19.4 ps (func, SS) | sign-off |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.4 ps (func, FF) | +5.4 ps (func, FF) | sign-off |
-| Skew at port registers, clk | 5% of the period (35.5 ps) | 17.5 ps at SS | 17.5 ps at SS | sign-off |
-| Clock slew at register and macro clock pins, TT | 60 ps | 35.0 ps | 35.0 ps | sign-off |
-| Clock slew at every tree pin, each mode and corner | 70 ps (specification 14.2) | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | own check |
-| Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS (estimate, typical RAM view) | 1.23% VDD, 1.58% VSS | sign-off |
-| Power, workload run, TT | | 133.2 mW (estimate) | 133.1 mW | sign-off |
-| Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | sign-off |
-| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | sign-off, open; runs/ record 15 |
-| 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | bench of e350578, runs/ record 09 |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
-| Utilization | 60% | 59.3% | 59.3% | own check |
-| SLVT share | <= 25% | 3.8% | 3.9% | own check |
-| Outline | 42,606 um2 at 1.5:1 | 168.588 x 252.72 um, 42,606 um2 (1.499:1) | same | sign-off goals |
-| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | sign-off (`synth_cells`, placed cells), flow |
-| ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | own check |
-| ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | own check |
-| Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | sign-off, own check |
-| Coverage, passing runs only | 90% lines and branches | 100% and 100% | not measured | make function-passing at 1b98615 |
-| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | not measured | make function-passing at 1b98615 |
+| Target | Limit | Revision A | Revision B | Revision C | Source |
+|---|---|---|---|---|---|
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +21.4 ps (func, SS) | +19.4 ps (func, SS) | +19.4 ps (func, SS) | sign-off |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.4 ps (func, FF) | sign-off |
+| Skew at port registers, clk | 5% of the period (35.5 ps) | 17.5 ps at SS | 17.5 ps at SS | 17.5 ps at SS | sign-off |
+| Clock slew at register and macro clock pins, TT | 60 ps | 35.0 ps | 35.0 ps | 35.0 ps | sign-off |
+| Clock slew at every tree pin, each mode and corner | 70 ps (specification 14.2) | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | own check |
+| Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | sign-off, estimate (typical RAM view) |
+| Power, workload run, TT | | 133.2 mW | 133.1 mW | 133.1 mW (133.07) | sign-off, estimate (typical RAM view) |
+| Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | sign-off |
+| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | same as revision B | sign-off, open; runs/ record 15 |
+| 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | same | bench of e350578, runs/ record 09 |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
+| Utilization | 60% | 59.3% | 59.3% | 59.3% | own check |
+| SLVT share | <= 25% | 3.8% | 3.9% | 3.9% | own check |
+| Outline | 42,606 um2 at 1.5:1 | 168.588 x 252.72 um, 42,606 um2 (1.499:1) | same | same | sign-off goals |
+| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | 70,411 synthesized, 96,464 placed | sign-off (`synth_cells`, placed cells), flow |
+| ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | 0 (1 spare renamed, 26 nets rerouted) | own check, sign-off frozen |
+| ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | 1 of 1, spare flop in chain 5 | own check |
+| Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | proved (sign-off, 17,241 of 17,241 registers) | sign-off, own check |
+| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18 |
+| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | the same runs, and make eco- and revc-logic-mutants |
 
 ## What is closed and what is open
 
@@ -96,11 +96,18 @@ Closed:
   rows R38 to R43, RTL and bench patches (`eco/0003`, `eco/0004`, the taken
   run passing), the metal-only stage built from eleven of revision B's spare
   cells with no cell added, removed, moved or resized, its own checks, its
-  views, and one whole sign-off ending SIGNOFF OPEN: frozen passes with the
-  base layers kept, equivalence proves every register, setup +19.4 ps at SS,
-  hold +5.4 ps at FF, 0 DRC and LVS violations (runs/ record 16);
+  views, and its sign-off ending SIGNOFF OPEN with the base layers kept and
+  every register proved equal (runs/ records 16 and 18);
+* the reference model's TRUNCATED count as the interface gives it (5.1),
+  with a part of the forms run that clears EDIT while bursts are held and
+  sets it again, passing on all three revisions, and failing on the RTL with
+  the old model's input (runs/ record 18);
+* coverage and mutants of revisions B and C on their passing runs, with
+  draws held to the modules that the patches change: no survivor lies on a
+  patched line (runs/ record 18);
 * CI in about 12 minutes on a clean clone;
-* release 1.0.1 judged by one `make signoff` of both revisions (runs/ record 17).
+* release 1.1 judged by one `make signoff` of all three revisions (runs/
+  record 18).
 
 Open, each listed in signoff/pending with its figure:
 
@@ -122,10 +129,12 @@ Open, each listed in signoff/pending with its figure:
   342, 18 and 23 late bursts), listed as a miss of revision B (runs/ record
   15).
 * Coverage and mutants: sign-off measures them only when every bench run
-  passes, so they stand open. On the nine passing runs, `make
-  function-passing` gives the figures in the table; the survivors 14, 24 and
-  109 were shown to leave the east port unchanged in every run, which is not
-  a proof (runs/ record 10).
+  passes, so they stand open at every revision. On the passing runs, `make
+  function-passing`, `make eco-function-passing` and `make
+  revc-function-passing` give the figures in the table; the survivors 14, 24
+  and 109 are revision A's and were shown to leave the east port unchanged in
+  every run, which is not a proof (runs/ record 10). The draws held to the
+  patched modules judge only the mutants that their seeds drew.
 * Revision B's equivalence check in sign-off leaves one register,
   `u_back.u_tx.s12_term[185]`, undecided in its SAT step. The routed netlist
   keeps revision A's CRC24 tree, which the ECO does not touch, while the
@@ -133,10 +142,13 @@ Open, each listed in signoff/pending with its figure:
   same XOR function in another structure. The row starts with 'tool:'. `make
   eco-checks` proves the routed netlist equal to revision B's synthesized
   netlist register by register, and that netlist equal to the patched RTL.
-* Release 1.1: no `make signoff` of all three revisions from a clean
-  checkout has been made, so revision C's recorded figures have not been
-  compared by a later run. Revision C keeps revision B's latency misses
-  (context, pairs and stacked runs), listed in signoff/pending.
+* Revision C keeps revision B's latency misses (context, pairs and stacked
+  runs), listed in signoff/pending.
+* Revision D: specification 18, interface 10, review rows R44 to R51, the
+  power table of integration notes 6.3 and the RTL patch `eco/0005` are
+  written, and the patched copy gives revision C's result in every bench
+  run; its layout, sign-off and power figure are not yet made, and it is in
+  no release.
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
 
