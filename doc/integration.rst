@@ -621,3 +621,36 @@ database, parasitics and constraints, into build/revc/ (6_final.odb,
 6_final.def, 6_final.gds and 6_final.v) and build/revc/views/ (the same file
 names as revision A's), and ``make revc-views-read`` reads them in a fresh
 session (section 8).
+
+10 Revision D
+=============
+
+Revision D has revision C's function with clock gates on the launch stage,
+editor, output stage, hold pool and register block, and with the hold
+buffer's write data held still outside held parts (Tabora-TSU
+specification, section 18). It is laid out afresh by revision A's flow, with
+revision C's outline, pins, pin order, macro places and power grid, so it
+takes revision C's place at the top level unchanged.
+
+Nothing changes at the pins. The abstract has the same 1,223 signal pins,
+and the timing models have the same 4,846 arcs at each corner (views of the
+layout of runs, record 19, read in a fresh session by ``make
+revd-views-read``). The values of the arcs are those of a new layout, so the
+top level must time the block again with revision D's models. Its
+clock-to-output at the east edge is 451.2 ps late at the slow corner and
+229.8 ps early at the fast corner, and the top level's tree must allow for
+revision D's own clock latency. A comparison of these figures with revision
+C's, pin by pin, was not made.
+
+Software sees one change, the ID (0x54535544, Tabora-TSU interface, section
+10). ``tx_data`` while ``tx_valid`` is low now holds the last part of the
+output stages, and no gearbox may read it then.
+
+Revision D draws 121.78 mW in the workload run at TT, 11.29 mW less than
+revision C, with the same RAM allowance of 52.50 mW (runs, record 19). The
+goal of 119.8 mW is not met yet. The chip's power budget and the drop
+analysis at the top level can take revision D's figure, which rests on the
+typical RAM view and is an estimate.
+
+Revision D's views are built by ``make revd-views`` into build/revd/ and
+build/revd/views/ with the same file names as revision A's.

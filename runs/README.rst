@@ -87,6 +87,10 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 18 | release, revision C  | e3df5ba    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 19 | revision D, first    | c36fffe    | detailed route | +23.0  |       | 0        | 0          | 59.6%  | 98,515 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 19 | revision D, power    | c36fffe    | sign-off, part | +31.2  | +3.1  |          |            |        |        |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -145,6 +149,6 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 08-latency-bound-and-minimum-bursts, 09-slots-two, 10-surviving-mutants,
 11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
 14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
-17-release-1.0.1 and 18-release-1.1. In the ECO rows, a partial sign-off ran only the checks
+17-release-1.0.1, 18-release-1.1 and 19-revd-first-layout. In the ECO rows, a partial sign-off ran only the checks
 that its record names, and the cells are counted with taps from the stage's
 report.

@@ -11,8 +11,13 @@ gives it with a bench part that clears EDIT while bursts are held, and
 coverage and mutants of the logic that the ECOs added.
 
 Revision D, an all-layer stepping of revision C's function for at least 10%
-less power (specification 18), is being built after the release and is in
-no release yet.
+less power (specification 18), is built after the release and is in no
+release yet. Its first layout routes clean with timing met (+31.2 ps setup
+at SS, +3.1 ps hold at FF) and draws 121.78 mW in the workload run, 8.5%
+below revision C's 133.07 mW, where the goal is 119.8 mW. Its whole
+sign-off at commit 6c6b5e9 ended **SIGNOFF OPEN** with the pins, pin order
+and outline of revision C kept and the power goal listed as open (runs/,
+record 19).
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -105,7 +110,14 @@ Closed:
 * coverage and mutants of revisions B and C on their passing runs, with
   draws held to the modules that the patches change: no survivor lies on a
   patched line (runs/ record 18);
-* CI in about 12 minutes on a clean clone;
+* revision D's plan and build: the power table of revision C by group and
+  kind (integration notes 6.3), specification 18, interface 10, review rows
+  R44 to R51, the RTL patch `eco/0005` with every bench run giving revision
+  C's result, the layout by revision A's flow from the patched copy with its
+  own checks, equivalence, views and frozen check (pins, pin order, outline)
+  passing, and its sign-off configuration with the power goal (runs/ record
+  19);
+* CI in about 18 minutes on a clean clone, revision D's flow included;
 * release 1.1 judged by one `make signoff` of all three revisions (runs/
   record 18).
 
@@ -144,11 +156,12 @@ Open, each listed in signoff/pending with its figure:
   netlist register by register, and that netlist equal to the patched RTL.
 * Revision C keeps revision B's latency misses (context, pairs and stacked
   runs), listed in signoff/pending.
-* Revision D: specification 18, interface 10, review rows R44 to R51, the
-  power table of integration notes 6.3 and the RTL patch `eco/0005` are
-  written, and the patched copy gives revision C's result in every bench
-  run; its layout, sign-off and power figure are not yet made, and it is in
-  no release.
+* Revision D's power goal: 121.78 mW against 119.8 after the first of three
+  attempts (runs/ record 19). The patch `eco/0005` saves 11.29 mW, close to
+  the plan's estimate (specification 18.3), and the layout recovered nothing
+  beyond it. Revision D also keeps revision C's latency misses, and it is
+  in no release: release 1.2, one `make signoff` of all four revisions, has
+  not been made.
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
 
@@ -180,15 +193,16 @@ inputs' content, so a fresh checkout redoes only what changed.
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks (the test command; `.ci/run` calls it) |
-| `make` | the three revisions to GDS, their hand-off views and the bump feed points |
+| `make` | the four revisions to GDS, their hand-off views and the bump feed points |
 | `make synth` | `build/tsu/synth.v` |
 | `make floorplan`, `place`, `cts`, `groute`, `route` | stage databases, DEF and netlists in `build/tsu/` |
 | `make final` | `build/tsu/6_final.{odb,def,v,gds}` |
 | `make views`, `make views-read` | revision A's views in `build/tsu/views/`, and their reading in a fresh session |
 | `make eco`, `make eco-views`, `make eco-views-read` | revision B in `build/eco/` and its views |
 | `make revc`, `make revc-views`, `make revc-views-read` | revision C in `build/revc/` and its views |
-| `make own-checks`, `make eco-checks`, `make revc-checks` | the project's own checks of each revision |
-| `make signoff` | the three revisions rebuilt, their own checks and the three sign-off runs |
+| `make revd`, `make revd-views`, `make revd-views-read` | revision D laid out afresh in `build/revd/` and its views |
+| `make own-checks`, `make eco-checks`, `make revc-checks`, `make revd-checks` | the project's own checks of each revision |
+| `make signoff` | the four revisions rebuilt, their own checks and the four sign-off runs, one at a time |
 | `make function-passing` | coverage and mutants on the runs that pass, for the record |
 | `make eco-function-passing`, `make revc-function-passing` | the same for revisions B and C on their patched copies |
 | `make eco-logic-mutants`, `make revc-logic-mutants` | mutants drawn in each module that the patches change, listing those on the added lines |
@@ -199,8 +213,15 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 
 `make ci` runs the reset check, the short bench runs at the other SLOTS
-value, the flow from synthesis to GDS with `signoff run --early` on the
-placed design, equivalence of the routed netlist, the own checks, and
-`signoff run --only lock,design,bench,coverage,mutants`. On a clean clone of
-82e75be it took about 12 minutes on this machine with 8 threads and passed
-all 14 steps.
+value, revision A's flow from synthesis to GDS with `signoff run --early` on
+the placed design, equivalence of the routed netlist, the own checks,
+`signoff run --only lock,design,bench,coverage,mutants`, and revision D's
+flow in the same way with its equivalence, floorplan and scan checks. On a
+clean clone of 6c6b5e9 it took 17 minutes 47 seconds on this machine with 8
+threads, beside a sign-off run on 6 threads, and passed all 24 steps. The
+release commit e3df5ba, without revision D, took 12 minutes and passed 14.
+
+`make signoff` of the four revisions should take about 3 hours on 8
+threads: release 1.1's run of three revisions took 2 hours 6 minutes, and
+revision D adds about 5 minutes of build and 40 to 47 minutes of sign-off
+(runs/ records 18 and 19).
