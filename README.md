@@ -176,7 +176,12 @@ Known weak points:
 * The layout uses a copy of the kit's RAM abstract whose M4 supply stripes
   end 0.076 um clear of the signal pins, where the kit's view leaves 0.024 um.
   The RAM's supplier must confirm it.
-* Hold margin at sign-off is a few picoseconds at FF (table).
+* Hold margin at sign-off is a few picoseconds at FF (table), 3.1 ps in
+  revision D's first layout.
+* Revision D's equality with revision C at the ports rests on the bench
+  runs' port traces, compared cycle by cycle at both SLOTS values; no proof
+  compares the two revisions. Its gates were judged against revision C's
+  function by reading the RTL and by those runs.
 * The revision B bench accepts a low `rx_ready` that follows a transfer, a
   revision A low cycle, or idle ready cycles after one, outside the stretches
   that its cases mark as below capacity.
