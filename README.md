@@ -117,7 +117,7 @@ Closed:
   own checks, equivalence, views and frozen check (pins, pin order, outline)
   passing, and its sign-off configuration with the power goal (runs/ record
   19);
-* CI in about 18 minutes on a clean clone, revision D's flow included;
+* CI in about 19 minutes on a clean clone, revision D's flow included;
 * release 1.1 judged by one `make signoff` of all three revisions (runs/
   record 18).
 
@@ -222,8 +222,8 @@ value, revision A's flow from synthesis to GDS with `signoff run --early` on
 the placed design, equivalence of the routed netlist, the own checks,
 `signoff run --only lock,design,bench,coverage,mutants`, and revision D's
 flow in the same way with its equivalence, floorplan and scan checks. On a
-clean clone of 6c6b5e9 it took 17 minutes 47 seconds on this machine with 8
-threads, beside a sign-off run on 6 threads, and passed all 24 steps. The
+clean clone of 4c4993d it took 19 minutes 13 seconds on this machine with 8
+threads and passed all 24 steps. The
 release commit e3df5ba, without revision D, took 12 minutes and passed 14.
 
 `make signoff` of the four revisions should take about 3 hours on 8
