@@ -2262,6 +2262,41 @@ The RTL changes sum to about 11.8 mW, and the layout is to give the rest.
 cycle (17.6). Registers on the S0 to S1 paths (29 to 33 ps of slack in
 revision C) and groups of under 0.05 mW are left as they are.
 
+The first layout drew 121.78 mW (runs, record 19), and revision D's own
+power table (integration notes, section 6.3) showed the parser's registers
+clocked far more often than they load. The patch ``eco/0006-parser-power.patch``
+adds gates to them in each slot's copy, under the same rules as ``0005``.
+The gates on the findings and the burst context sit behind the S3 and S4
+stage gates. Each saving below is the clock pin power of the registers in
+the first layout, scaled by the share of their edges that the gate removes
+in the workload run.
+
++--------------------------------------------+----------------------------------------+---------+
+| Change                                     | Enable and workload share              | Saving  |
++============================================+========================================+=========+
+| Record queue entries load only while their | tail entry, burst open and undecided;  | 0.48    |
+| slot's burst is open and undecided         | from 25% to 3% of entry edges          |         |
++--------------------------------------------+----------------------------------------+---------+
+| Queue head register on a gate              | a record waits or a burst is           | 0.47    |
+|                                            | undecided; about 20% of cycles         |         |
++--------------------------------------------+----------------------------------------+---------+
+| Decision from S2 loads only when it can be | the flags that set ``ahead_live``;     | 0.25    |
+| read                                       | 13% of cycles                          |         |
++--------------------------------------------+----------------------------------------+---------+
+| Pair results load only ahead of a possible | burst undecided, or a first part in    | 0.17    |
+| record                                     | S3; about 23% of cycles                |         |
++--------------------------------------------+----------------------------------------+---------+
+| Findings of words 0, 2, 3, 6 and 7 and of  | the take and grab flags of the part    | 0.70    |
+| lanes 0 to 2 in eight groups behind the S3 | entering S3; 14% to 26% of cycles,     |         |
+| gate                                       | against 66% for the S3 gate            |         |
++--------------------------------------------+----------------------------------------+---------+
+| Burst context registers behind the S4 gate | first part in S3; 12% of cycles        | 0.31    |
++--------------------------------------------+----------------------------------------+---------+
+
+The clock pins give about 2.4 mW, and the tree below the new gates about
+1 mW more, less the cost of 24 gates and their branches. The parser's
+findings of words 1, 4 and 5, under 0.05 mW each, stay on the S3 gate.
+
 18.4 What stays
 ---------------
 
