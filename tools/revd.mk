@@ -59,3 +59,41 @@ revd-bench:
 	    BENCH_TB="$(REVD_SRC)/tb/tsu_tb_pkg.sv $(REVD_SRC)/tb/tsu_tb.sv" \
 	    MACRO_MODEL=$(REVD_SRC)/rtl/macros/fakeregfile_128x64.v \
 	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(REVD_SRC)/design.json | tr '\n' ' ')"
+
+# ----------------------------------------------------------------------------
+# Port traces of revisions C and D
+# ----------------------------------------------------------------------------
+
+# Both benches run with a second top that writes every output port in every
+# cycle, at SLOTS = 2 and, without the workload run, at SLOTS = 1. The two
+# revisions must agree in every cycle but for the ID read data and tx_data
+# while tx_valid is low (specification 18.1).
+REVD_PORTS_DIR := $(REVD_BUILD)/ports
+REVC_ID        := 54535543
+REVD_ID        := 54535544
+
+revd_copy_runs = $$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(1)/design.json | tr '\n' ' ')
+
+# $(1) copy, $(2) trace folder, $(3) SLOTS or empty, $(4) runs
+define revd_trace_bench
+	rm -rf $(2) && mkdir -p $(2)/traces
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(2) BENCH_SLOTS=$(3) \
+	    BENCH_SIM='$(BENCH_SIM) -I$(1)/rtl -DTSU_CASE_DIR=\"$(1)/tests/cases/\" +trace=$(abspath $(2))/traces --top port_trace' \
+	    RTL="$$(python3 flow/eco_design.py --files $(1)/design.json)" \
+	    BENCH_TB="$(1)/tb/tsu_tb_pkg.sv $(1)/tb/tsu_tb.sv tests/port_trace/port_trace.sv" \
+	    MACRO_MODEL=$(1)/rtl/macros/fakeregfile_128x64.v BENCH_RUNS="$(4)" || true
+endef
+
+.PHONY: revd-ports
+revd-ports:
+	$(MAKE) --no-print-directory revc-source revd-source
+	$(call revd_trace_bench,$(REVC_SRC),$(REVD_PORTS_DIR)/revc_slots2,,$(call revd_copy_runs,$(REVC_SRC)))
+	$(call revd_trace_bench,$(REVD_SRC),$(REVD_PORTS_DIR)/revd_slots2,,$(call revd_copy_runs,$(REVD_SRC)))
+	$(call revd_trace_bench,$(REVC_SRC),$(REVD_PORTS_DIR)/revc_slots1,1,$$(echo $(call revd_copy_runs,$(REVC_SRC)) | sed 's/workload//'))
+	$(call revd_trace_bench,$(REVD_SRC),$(REVD_PORTS_DIR)/revd_slots1,1,$$(echo $(call revd_copy_runs,$(REVD_SRC)) | sed 's/workload//'))
+	python3 tests/port_trace/compare_ports.py $(REVD_PORTS_DIR)/revc_slots2/traces $(REVD_PORTS_DIR)/revd_slots2/traces \
+	    --id-base $(REVC_ID) --id-other $(REVD_ID) > $(REVD_PORTS_DIR)/slots2.txt; \
+	    status=$$?; cat $(REVD_PORTS_DIR)/slots2.txt; exit $$status
+	python3 tests/port_trace/compare_ports.py $(REVD_PORTS_DIR)/revc_slots1/traces $(REVD_PORTS_DIR)/revd_slots1/traces \
+	    --id-base $(REVC_ID) --id-other $(REVD_ID) > $(REVD_PORTS_DIR)/slots1.txt; \
+	    status=$$?; cat $(REVD_PORTS_DIR)/slots1.txt; exit $$status
