@@ -109,19 +109,62 @@ proc chain_order {flops band} {
     return [concat [band_order $west $band 1] [band_order $east $band 0]]
 }
 
-# The core domain is cut into equal shares by x, one chain each
-set chains {}
-set core_flops {}
-foreach inst [dict get $domain_flops clk] {
-    lappend core_flops [list [lindex [centre $inst] 0] $inst]
+# Flops that share a clock gate follow one another when SCAN_ORDER is
+# gate. A link between two gates' branches needs hold buffers for the
+# skew between them, and those buffers switch with the functional data.
+proc clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return [$net getName]
+    }
+    return [[$driver getInst] getName]
 }
-set core_flops [lmap item [lsort -index 0 -real $core_flops] {lindex $item 1}]
+
+proc gate_order {flops band} {
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [clock_driver $inst] $inst
+    }
+    set keyed {}
+    dict for {driver members} $groups {
+        set sum 0
+        foreach inst $members {
+            incr sum [lindex [centre $inst] 0]
+        }
+        lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set ordered {}
+    foreach item [lsort -index 0 -real $keyed] {
+        lappend ordered {*}[band_order [lindex $item 1] $band 1]
+    }
+    puts "scan: [dict size $groups] clock gate groups in the core domain"
+    return $ordered
+}
+
+# Otherwise the core domain is cut into equal shares by x, one chain each
+set chains {}
 set core_chains $::env(SCAN_CORE_CHAINS)
-set total [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set from [expr {$chain * $total / $core_chains}]
-    set to   [expr {($chain + 1) * $total / $core_chains - 1}]
-    lappend chains [list clk [chain_order [lrange $core_flops $from $to] $band]]
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "gate"} {
+    set core_flops [gate_order [dict get $domain_flops clk] $band]
+    set total [llength $core_flops]
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set from [expr {$chain * $total / $core_chains}]
+        set to   [expr {($chain + 1) * $total / $core_chains - 1}]
+        lappend chains [list clk [lrange $core_flops $from $to]]
+    }
+} else {
+    set core_flops {}
+    foreach inst [dict get $domain_flops clk] {
+        lappend core_flops [list [lindex [centre $inst] 0] $inst]
+    }
+    set core_flops [lmap item [lsort -index 0 -real $core_flops] {lindex $item 1}]
+    set total [llength $core_flops]
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set from [expr {$chain * $total / $core_chains}]
+        set to   [expr {($chain + 1) * $total / $core_chains - 1}]
+        lappend chains [list clk [chain_order [lrange $core_flops $from $to] $band]]
+    }
 }
 lappend chains [list hclk [chain_order [dict get $domain_flops hclk] $band]]
 
