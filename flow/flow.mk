@@ -407,3 +407,28 @@ views-read: views
 	    $(PNR) flow/views_read.tcl > $(LOG_DIR)/views_read.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/views_read.log; exit 1; }
 	grep -E "^(lef|liberty|output|input) " $(LOG_DIR)/views_read.log
+
+# ----------------------------------------------------------------------------
+# Power at a stage
+# ----------------------------------------------------------------------------
+
+# Typical power of one stage's database with a workload's activity. The
+# stage is read as it stands and never rebuilt from here, so that a layout
+# can be weighed without running it again.
+POWER_STAGE    ?= 5_groute
+POWER_ACTIVITY ?= $(RESULTS_DIR)/activity/activity.tcl
+
+# Spare flops hold the tied-low value of their data input
+ACTIVITY_HELD  := spare_*=0
+
+.PHONY: power-report
+power-report:
+	@test -f $(RESULTS_DIR)/$(POWER_STAGE).odb || { echo "no database $(RESULTS_DIR)/$(POWER_STAGE).odb"; exit 1; }
+	@test -f $(POWER_ACTIVITY) || { echo "no activity file $(POWER_ACTIVITY)"; exit 1; }
+	@test $(POWER_STAGE) != 6_final || test -f $(RESULTS_DIR)/6_route.spef \
+	    || { echo "no parasitics $(RESULTS_DIR)/6_route.spef"; exit 1; }
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) $(PNR) flow/power.tcl \
+	    > $(LOG_DIR)/$(POWER_STAGE)_power.log 2>&1 \
+	    || { rm -f $(REPORTS_DIR)/$(POWER_STAGE)_power.txt; tail -n 30 $(LOG_DIR)/$(POWER_STAGE)_power.log; exit 1; }
+	sed -n '1,/^total /p; /^Power by group/,/^total /p' $(REPORTS_DIR)/$(POWER_STAGE)_power.txt

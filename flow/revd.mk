@@ -121,3 +121,37 @@ revd-checks: revd-final
 	$(MAKE) reset-check RTL="$(revd_rtl)" RESET_TB=$(REVD_SRC)/tests/reset_check/reset_check_tb.sv \
 	    RESET_DIR=$(REVD_BUILD)/reset_check
 	$(MAKE) revd-clock-check
+
+# ----------------------------------------------------------------------------
+# Workload activity and power
+# ----------------------------------------------------------------------------
+
+REVD_ACTIVITY_DIR := $(REVD_BUILD)/activity
+REVD_VCD          := $(REVD_ACTIVITY_DIR)/workload.vcd
+REVD_ACTIVITY     := $(REVD_ACTIVITY_DIR)/activity.tcl
+
+# The workload dump follows the digest of the copy's RTL, bench and cases
+$(REVD_STAMP_DIR)/activity_source.sha: $(REVD_SRC)/design.json FORCE
+	@mkdir -p $(@D)
+	@find $(REVD_SRC)/rtl $(REVD_SRC)/tb $(REVD_SRC)/tests/cases -type f | sort | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Register, clock gate, macro output and input port activity, mapped onto
+# the netlist of the stage whose power is reported. The macro model is left
+# out of the RTL list, so that its registers are not taken for flops.
+$(eval $(call content_stamp,$(REVD_STAMP_DIR)/activity,$(REVD_VCD) $(REVD_BUILD)/$(POWER_STAGE).v \
+                                  scripts/vcd_activity.py flow/revd_unused_registers.txt))
+
+$(REVD_ACTIVITY): $(REVD_STAMP_DIR)/activity.sha
+	mkdir -p $(@D)
+	python3 scripts/vcd_activity.py $(REVD_VCD) --netlist $(REVD_BUILD)/$(POWER_STAGE).v \
+	    --rtl $(revd_rtl) --liberty $(TYPICAL_LIB_FILES) --scope tsu_tb.dut \
+	    --removed flow/revd_unused_registers.txt --held '$(ACTIVITY_HELD)' --physical $(TAP_CELL_NAME) $(FILL_CELLS) \
+	    --output $@ > $(REVD_ACTIVITY_DIR)/activity.log 2>&1 \
+	    || { rm -f $@; cat $(REVD_ACTIVITY_DIR)/activity.log; exit 1; }
+	cat $(REVD_ACTIVITY_DIR)/activity.log
+
+# Power of a stage of revision D's layout, POWER_STAGE=5_groute by default
+.PHONY: revd-power
+revd-power: revd-activity
+	$(revd_layout) power-report POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(REVD_ACTIVITY)
