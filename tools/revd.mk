@@ -59,3 +59,23 @@ revd-bench:
 	    BENCH_TB="$(REVD_SRC)/tb/tsu_tb_pkg.sv $(REVD_SRC)/tb/tsu_tb.sv" \
 	    MACRO_MODEL=$(REVD_SRC)/rtl/macros/fakeregfile_128x64.v \
 	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(REVD_SRC)/design.json | tr '\n' ' ')"
+
+# ----------------------------------------------------------------------------
+# Workload dump of the patched copy
+# ----------------------------------------------------------------------------
+
+# The workload run of the copy's bench, as revd-bench runs it, once and at
+# 4 threads, with every signal dumped for the activity conversion
+.PHONY: revd-activity
+revd-activity: $(REVD_ACTIVITY)
+
+$(REVD_VCD): $(REVD_STAMP_DIR)/activity_source.sha
+	rm -f $@
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REVD_ACTIVITY_DIR) BENCH_THREADS=4 \
+	    BENCH_SIM='poppy sim --threads 4 --build-threads 4 -nospecify -vcd $@ -I$(REVD_SRC)/rtl -DTSU_CASE_DIR=\"$(REVD_SRC)/tests/cases/\"' \
+	    RTL="$$(python3 flow/eco_design.py --files $(REVD_SRC)/design.json)" \
+	    BENCH_TB="$(REVD_SRC)/tb/tsu_tb_pkg.sv $(REVD_SRC)/tb/tsu_tb.sv" \
+	    MACRO_MODEL=$(REVD_SRC)/rtl/macros/fakeregfile_128x64.v \
+	    BENCH_RUNS=workload \
+	    || { rm -f $@; exit 1; }
+	@test -s $@ || { echo "no dump written to $@"; exit 1; }
