@@ -377,3 +377,23 @@ are revision C's runs on the copy with all five patches, in the simulator.
 |     |          | and on the typical-only RAM view, so the    | sign-off power run on the same workload     | goals. Not yet run              |
 |     |          | plan's figures are estimates.               | traffic (specification 18.5).               |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R52 | serious  | The head register and the queue entries no  | Nothing reads them then: rec_valid is low   | port trace comparison (make     |
+|     |          | longer load in cycles with an empty queue   | and a record fires only for an undecided    | revd-ports): every run at both  |
+|     |          | and no undecided burst, so their content    | burst (specification 18.3). The launch      | SLOTS values equal to revision  |
+|     |          | then differs from revision C's.             | stage's record copies load only with        | C but for the ID and idle       |
+|     |          |                                             | rec_valid high.                             | tx_data. Reasoned, not proved   |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R53 | serious  | The pair results gate must be open in the   | Its enable is the burst undecided or a      | pairs, context and stacked runs |
+|     |          | cycle before any fire of a pair record,     | first part valid in S3, a superset of the   | on revision D equal to revision |
+|     |          | including the cycle in which the burst      | burst opening, since S3 advances only       | C; port traces equal            |
+|     |          | opens.                                      | when valid (specification 18.3).            |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R54 | moderate | The findings and burst context gates sit    | The flags are flip-flops loaded with the    | revision D sign-off: slack      |
+|     |          | behind the S3 and S4 stage gates, one more  | part entering S3. Each group's merge        | (gating checks at SS, hold at   |
+|     |          | level on those branches, and their          | select is the same flag, so the gate        | FF), own clock slew check       |
+|     |          | enables are take and grab flags.            | withholds only edges that kept the value.   |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R55 | minor    | 24 more gates add tree branches and may     | Judged at global route on the flow's        | record 20: tree buffers 1,085,  |
+|     |          | add hold buffers where gated and free       | power report and on timing before           | hold buffers 18,046 in the      |
+|     |          | branches meet.                              | routing (runs, record 20).                  | routed layout                   |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+

@@ -529,6 +529,91 @@ power table, netlist and activity and that split run. It fails when the
 groups do not add up to the run's power within 0.1%, or when an instance
 falls into no group.
 
+Revision D's first layout (runs, record 19) draws 121.78 mW in its own
+sign-off run on the same workload traffic, 69.28 mW of it from the layout
+and the activity. The split run was made the same way on that run's
+database, in OpenROAD, since the sign-off's database has a schema that
+the layout tool cannot read. The table below gives its groups beside
+revision C's totals, in mW. Column D2 is the layout that met the goal,
+with the parser's gates of ``eco/0006`` (118.74 mW, runs, record 20),
+split the same way.
+
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| Group                                   | Internal | Switching | Leakage | D     | C     | D2    |
++=========================================+==========+===========+=========+=======+=======+=======+
+| Clock tree buffers (1,045; C 777)       | 2.79     | 6.58      | 0.00    | 9.37  | 10.16 | 8.37  |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| Clock gates (32 stage, 70 RAM port)     | 0.08     | 0.02      | 0.00    | 0.11  | 0.08  | 0.12  |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| Flip-flop clock pins (17,195)           | 16.76    |           |         | 16.76 | 20.68 | 14.25 |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| RAM clock pins, estimate                | 4.49     |           |         | 4.49  | 4.49  | 4.49  |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| RAM other pins and leakage, estimate    | 0.04     | 0.03      | 4.51    | 4.58  | 4.57  | 4.57  |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| Flip-flop data (all but the clock pin)  | 7.38     | 3.52      | 0.08    | 10.98 | 11.49 | 11.27 |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| Combinational logic                     | 6.80     | 8.05      | 0.09    | 14.94 | 16.21 | 15.02 |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| Hold buffers (17,387; C 15,478)         | 1.32     | 0.91      | 0.01    | 2.23  | 1.91  | 2.20  |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| Other repair and port buffers (7,334)   | 0.87     | 4.89      | 0.05    | 5.82  | 10.98 | 5.95  |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+| Total without the RAM allowance         | 40.54    | 24.01     | 4.74    | 69.28 | 80.57 | 66.24 |
++-----------------------------------------+----------+-----------+---------+-------+-------+-------+
+
+The kinds are those of the first layout. Layout D2 has 1,085 tree buffers,
+56 stage and 70 RAM port gates and 18,046 hold buffers.
+
+Revision D's flip-flops and logic by unit follow, in mW, with the columns
+of revision C's table above.
+
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Unit                     | Flip-flops | Behind | Clock | Tree  | Data  | Logic |
+|                          |            | a gate | pins  |       |       |       |
++==========================+============+========+=======+=======+=======+=======+
+| Input stage              | 3,904      | 3,721  | 3.73  | 2.05  | 3.07  | 1.07  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| CRC24 check              | 657        | 657    | 0.70  | 0.34  | 0.77  | 2.98  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Context store            | 182        | 180    | 0.06  | 0.05  | 0.02  | 0.07  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Parser                   | 6,285      | 5,582  | 5.79  | 3.23  | 2.20  | 2.77  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Launch stage             | 1,978      | 1,962  | 1.87  | 1.13  | 1.21  | 0.88  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Hold buffer pool         | 148        | 136    | 0.02  | 0.03  | 0.00  | 0.27  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Editor                   | 1,468      | 1,466  | 1.38  | 0.74  | 1.48  | 1.95  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| CRC24 regeneration       | 800        | 264    | 1.18  | 0.55  | 0.78  | 3.88  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Output stage             | 1,102      | 1,090  | 1.19  | 0.58  | 1.37  | 0.90  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Register block           | 515        | 137    | 0.57  | 0.26  | 0.01  | 0.01  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Time bus, resets, spares | 156        | 0      | 0.27  | 0.11  | 0.06  | 0.01  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| RAM clock branches       |            |        |       | 0.41  |       |       |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Output ports             |            |        |       |       |       | 0.16  |
++--------------------------+------------+--------+-------+-------+-------+-------+
+| Total                    | 17,195     | 15,195 | 16.76 | 9.48  | 10.98 | 14.94 |
++--------------------------+------------+--------+-------+-------+-------+-------+
+
+The parser is the largest unit left, with 9.02 mW at its clock pins and in
+the tree above them. Its stage gates open in 55% of cycles, while the
+workload's record queue entries, queue head and S2 decision load a value
+that is read in 9% to 13% of cycles, and its findings registers keep their
+value in most cycles that the S3 gate opens. Of the 17,387 hold buffers,
+10,022 sit on scan inputs between flip-flops under different clock gates
+(``scripts/hold_sources.tcl``), where they switch with the functional data
+for the skew between the two branches. The first cause was taken up by
+``eco/0006`` in layout D2, where the parser's clock pins take 3.20 mW and
+its tree 2.14 mW, with its clock pins' edges at 31% of the root clock's
+against 55%. Chains that follow the clock gates were tried for the second
+and not kept (runs, record 20).
+
 7 RAM abstract
 ==============
 

@@ -2296,6 +2296,8 @@ in the workload run.
 The clock pins give about 2.4 mW, and the tree below the new gates about
 1 mW more, less the cost of 24 gates and their branches. The parser's
 findings of words 1, 4 and 5, under 0.05 mW each, stay on the S3 gate.
+Revision D's layout with both patches draws 118.74 mW in the workload run,
+3.04 mW below the first layout's 121.78 mW (runs, record 20).
 
 18.4 What stays
 ---------------

@@ -91,6 +91,12 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 19 | revision D, power    | c36fffe    | sign-off, part | +31.2  | +3.1  |          |            |        |        |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 20 | revision D, second   | f9e7e51    | detailed route | +21.4  | +5.3  | 8 (0)    | 0          | 59.8%  | 99,335 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 20 | second, power        | f9e7e51    | sign-off, part | +28.2  | +5.1  |          |            |        |        |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 20 | chains by clock gate | pre-commit | sign-off, part | -0.9   | +4.6  | 11 (0)   | 0          | 58.1%  | 90,063 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -142,6 +148,11 @@ The bench runs on the RTL are listed below.
 |    | on passing runs      | pre-commit | and 19 of 20; draws held to the patched modules put  |
 |    |                      |            | 27 and 34 mutants on patched lines, all caught       |
 +----+----------------------+------------+------------------------------------------------------+
+| 20 | port traces, C and D | f9e7e51    | revision D with eco/0006 equal to revision C in each |
+|    |                      |            | cycle of every run at SLOTS 2 and 1 but for the ID   |
+|    |                      |            | and idle tx_data; 9 of 12 and 6 of 11 runs pass on   |
+|    |                      |            | both                                                 |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,
@@ -149,6 +160,7 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 08-latency-bound-and-minimum-bursts, 09-slots-two, 10-surviving-mutants,
 11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
 14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
-17-release-1.0.1, 18-release-1.1 and 19-revd-first-layout. In the ECO rows, a partial sign-off ran only the checks
+17-release-1.0.1, 18-release-1.1, 19-revd-first-layout and
+20-revd-parser-gates. In the ECO rows, a partial sign-off ran only the checks
 that its record names, and the cells are counted with taps from the stage's
 report.

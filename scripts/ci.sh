@@ -80,6 +80,8 @@ step revd-final       make revd-final
 step revd-equivalence make revd-equivalence
 step revd-floorplan   make check-floorplan CHECK_DB=build/revd/6_final.odb LOG_DIR=build/revd/logs
 step revd-scan        make scan-check SCAN_NETLIST=build/revd/6_final.v SCAN_DIR=build/revd/scan_check
+step revd-power       make revd-power POWER_STAGE=5_groute
+step revd-ports       make revd-ports
 
 # Sign-off of the function. Items that fail but stand in signoff/pending
 # leave it open, which passes here. The whole sign-off runs in make signoff.

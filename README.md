@@ -12,12 +12,12 @@ coverage and mutants of the logic that the ECOs added.
 
 Revision D, an all-layer stepping of revision C's function for at least 10%
 less power (specification 18), is built after the release and is in no
-release yet. Its first layout routes clean with timing met (+31.2 ps setup
-at SS, +3.1 ps hold at FF) and draws 121.78 mW in the workload run, 8.5%
-below revision C's 133.07 mW, where the goal is 119.8 mW. Its whole
-sign-off at commit 6c6b5e9 ended **SIGNOFF OPEN** with the pins, pin order
-and outline of revision C kept and the power goal listed as open (runs/,
-record 19).
+release yet. Its second layout, with the parser's clock gates of
+`eco/0006`, draws 118.74 mW in the workload run, 10.8% below revision C's
+133.07 mW and within the goal of 119.8 mW, with +28.2 ps setup at SS and
++5.1 ps hold at FF (sign-off power and slack checks, runs/ record 20). The
+first layout drew 121.78 mW (record 19), and its whole sign-off ended
+**SIGNOFF OPEN** with the power goal listed.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -117,6 +117,11 @@ Closed:
   own checks, equivalence, views and frozen check (pins, pin order, outline)
   passing, and its sign-off configuration with the power goal (runs/ record
   19);
+* revision D's power table by group and unit (integration notes 6.3), the
+  flow's power report with the workload activity (`make revd-power`), the
+  parser's gates of `eco/0006` (specification 18.3, review rows R52 to R55)
+  and the power goal met at 118.74 mW in the second attempt, with revision
+  D's port traces equal to revision C's (`make revd-ports`, runs/ record 20);
 * CI in about 19 minutes on a clean clone, revision D's flow included;
 * release 1.1 judged by one `make signoff` of all three revisions (runs/
   record 18).
@@ -156,12 +161,8 @@ Open, each listed in signoff/pending with its figure:
   netlist register by register, and that netlist equal to the patched RTL.
 * Revision C keeps revision B's latency misses (context, pairs and stacked
   runs), listed in signoff/pending.
-* Revision D's power goal: 121.78 mW against 119.8 after the first of three
-  attempts (runs/ record 19). The patch `eco/0005` saves 11.29 mW, close to
-  the plan's estimate (specification 18.3), and the layout recovered nothing
-  beyond it. Revision D also keeps revision C's latency misses, and it is
-  in no release: release 1.2, one `make signoff` of all four revisions, has
-  not been made.
+* Revision D keeps revision C's latency misses, and it is in no release:
+  release 1.2, one `make signoff` of all four revisions, has not been made.
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
 
@@ -176,8 +177,12 @@ Known weak points:
 * The layout uses a copy of the kit's RAM abstract whose M4 supply stripes
   end 0.076 um clear of the signal pins, where the kit's view leaves 0.024 um.
   The RAM's supplier must confirm it.
-* Hold margin at sign-off is a few picoseconds at FF (table), 3.1 ps in
-  revision D's first layout.
+* Hold margin at sign-off is a few picoseconds at FF (table), 5.1 ps in
+  revision D's second layout.
+* The flow's power report (`make revd-power`) reads the logic about 3.5
+  times too high, because the timer propagates register activity through
+  XOR trees and adders as if each input switched apart. It judges the
+  clock, flip-flop and buffer groups of a layout, not its total.
 * Revision D's equality with revision C at the ports rests on the bench
   runs' port traces, compared cycle by cycle at both SLOTS values; no proof
   compares the two revisions. Its gates were judged against revision C's
@@ -212,7 +217,9 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make eco-function-passing`, `make revc-function-passing` | the same for revisions B and C on their patched copies |
 | `make eco-logic-mutants`, `make revc-logic-mutants` | mutants drawn in each module that the patches change, listing those on the added lines |
 | `make bench`, `make bench-slots1`, `make bench-slots2` | the bench in the simulator, at the header's SLOTS or the one named |
-| `make revc-bench` | revision C's bench on its patched copy, `build/revc/src` |
+| `make revc-bench`, `make revd-bench` | revision C's or D's bench on its patched copy, `build/revc/src` or `build/revd/src` |
+| `make revd-ports` | revision C's and D's benches with port traces, compared cycle by cycle at SLOTS 2 and 1 |
+| `make revd-activity`, `make revd-power POWER_STAGE=5_groute` | the workload run's activity on revision D's RTL, and the flow's power report of a stage with it |
 | `make equivalence` | the routed netlist proved equal to the RTL |
 | `make layout-picture`, `make floorplan-picture` | `runs/layout.png`, `doc/floorplan.png` |
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
