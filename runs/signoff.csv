@@ -51,11 +51,11 @@ tsu_revd,core_area_um2,40804.2
 tsu_revd,die_area_um2,42605.6
 tsu_revd,excepted_endpoints,1790
 tsu_revd,exceptions,25
-tsu_revd,hold_slack_ns,0.003142
+tsu_revd,hold_slack_ns,0.005113
 tsu_revd,max_delays_ns,0.709
 tsu_revd,period_ns,0.709
-tsu_revd,power_mw,121.78
-tsu_revd,setup_slack_ns,0.031248
+tsu_revd,power_mw,118.743
+tsu_revd,setup_slack_ns,0.028245
 tsu_revd,synth_cells,70673
 tsu_revd,timed_endpoints,72612
 tsu_revd,wire_length_um,1.03766e+06
