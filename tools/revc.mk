@@ -40,6 +40,9 @@ REVC_COMPARE_DIR := $(REVC_BUILD)/compare
 $(eval $(call content_stamp,$(REVC_STAMP_DIR)/compare,$(ECO_BUILD)/synth.v $(REVC_BUILD)/synth.v \
                                   flow/eco_cones.py flow/eco_cut.py tools/eq_points.py))
 
+# The points are sorted, because the round in which the comparison reports a
+# register varies from run to run, and the patch builds the cones in the
+# order of the points
 $(REVC_COMPARE_DIR)/points.txt: export ECO_COMPARE_JOB = $(eco_compare_job)
 $(REVC_COMPARE_DIR)/points.txt: $(REVC_STAMP_DIR)/compare.sha
 	rm -rf $(REVC_COMPARE_DIR)
@@ -60,7 +63,7 @@ $(REVC_COMPARE_DIR)/points.txt: $(REVC_STAMP_DIR)/compare.sha
 	    python3 tools/eq_points.py $(REVC_COMPARE_DIR)/report.json --status $$status --round \
 	        --known $@.new > $(REVC_COMPARE_DIR)/round.txt || exit 1; \
 	    echo "round $$round: exit $$status, $$(wc -l < $(REVC_COMPARE_DIR)/round.txt) more register inputs differ"; \
-	    if [ $$status -eq 0 ]; then mv $@.new $@; exit 0; fi; \
+	    if [ $$status -eq 0 ]; then LC_ALL=C sort $@.new > $@ && rm $@.new; exit 0; fi; \
 	    cat $(REVC_COMPARE_DIR)/round.txt >> $@.new; \
 	done; \
 	echo "register comparison not equal after $(ECO_COMPARE_ROUNDS) rounds"; exit 1

@@ -122,6 +122,9 @@ endef
 $(eval $(call content_stamp,$(ECO_BUILD)/stamps/compare,$(BUILD)/synth.v $(ECO_BUILD)/synth.v \
                                   flow/eco_cones.py flow/eco_cut.py tools/eq_points.py))
 
+# The points are sorted, because the round in which the comparison reports a
+# register varies from run to run, and the patch builds the cones in the
+# order of the points
 $(ECO_COMPARE_DIR)/points.txt: export ECO_COMPARE_JOB = $(eco_compare_job)
 $(ECO_COMPARE_DIR)/points.txt: $(ECO_BUILD)/stamps/compare.sha
 	rm -rf $(ECO_COMPARE_DIR)
@@ -142,7 +145,7 @@ $(ECO_COMPARE_DIR)/points.txt: $(ECO_BUILD)/stamps/compare.sha
 	    python3 tools/eq_points.py $(ECO_COMPARE_DIR)/report.json --status $$status --round \
 	        --known $@.new > $(ECO_COMPARE_DIR)/round.txt || exit 1; \
 	    echo "round $$round: exit $$status, $$(wc -l < $(ECO_COMPARE_DIR)/round.txt) more register inputs differ"; \
-	    if [ $$status -eq 0 ]; then mv $@.new $@; exit 0; fi; \
+	    if [ $$status -eq 0 ]; then LC_ALL=C sort $@.new > $@ && rm $@.new; exit 0; fi; \
 	    cat $(ECO_COMPARE_DIR)/round.txt >> $@.new; \
 	done; \
 	echo "register comparison not equal after $(ECO_COMPARE_ROUNDS) rounds"; exit 1
