@@ -63,9 +63,9 @@ layout it gives the figures below against the sign-off's, in mW.
 The clock network, the RAMs and the buffers agree within a few percent. The
 logic reads 3.5 times too high, because the timer propagates register
 activity through each gate as if its inputs switched apart, which inflates
-the XOR trees of the CRC24 and the adders. With the sign-off's own per-pin
-activity loaded into the same script the total came to 70.18 mW, so the
-libraries and parasitics are right. The report judges the clock, flip-flop
+the XOR trees of the CRC24 and the adders. In a scratch run with the
+sign-off's own per-pin activity loaded into the same script, the total came
+to 70.18 mW, so the libraries and parasitics are right. The report judges the clock, flip-flop
 and buffer groups of a layout and is no measure of its total.
 
 3 Attempt 2: gates in the parser
@@ -139,7 +139,7 @@ slack figures in runs/signoff.csv.
 With ``SCAN_ORDER=gate`` the chains take the flip-flops of each clock gate
 one after the other, in row order within the gate's group, so that a scan
 input sees no skew between branches. On attempt 2's RTL the hold buffers
-fell to 8,691 (332 on scan inputs), and the placed cells to 90,063. At
+fell to 8,691 (342 on scan inputs), and the placed cells to 90,063. At
 global route the flow's report read 107.07 mW: the hold buffers 0.90 mW
 lower, but the flip-flops 0.39 mW higher, since the longer scan wires load
 each output that switches. The partial sign-off gave 118.24 mW, and setup

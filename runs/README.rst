@@ -97,6 +97,14 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 20 | chains by clock gate | pre-commit | sign-off, part | -0.9   | +4.6  | 11 (0)   | 0          | 58.1%  | 90,063 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 21 | candidate, rev. A    | 33f91ad    | sign-off       | +21.4  | +5.4  |          | 0          | 59.3%  | 96,415 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 21 | candidate, rev. B    | 33f91ad    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 21 | candidate, rev. C    | 33f91ad    | sign-off, FAIL | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 21 | candidate, rev. D    | 33f91ad    | sign-off       | +28.2  | +5.1  |          | 0          | 59.8%  | 99,335 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -160,7 +168,7 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 08-latency-bound-and-minimum-bursts, 09-slots-two, 10-surviving-mutants,
 11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
 14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
-17-release-1.0.1, 18-release-1.1, 19-revd-first-layout and
-20-revd-parser-gates. In the ECO rows, a partial sign-off ran only the checks
+17-release-1.0.1, 18-release-1.1, 19-revd-first-layout,
+20-revd-parser-gates and 21-release-1.2-candidate. In the ECO rows, a partial sign-off ran only the checks
 that its record names, and the cells are counted with taps from the stage's
 report.

@@ -14,10 +14,19 @@ Revision D, an all-layer stepping of revision C's function for at least 10%
 less power (specification 18), is built after the release and is in no
 release yet. Its second layout, with the parser's clock gates of
 `eco/0006`, draws 118.74 mW in the workload run, 10.8% below revision C's
-133.07 mW and within the goal of 119.8 mW, with +28.2 ps setup at SS and
-+5.1 ps hold at FF (sign-off power and slack checks, runs/ record 20). The
-first layout drew 121.78 mW (record 19), and its whole sign-off ended
-**SIGNOFF OPEN** with the power goal listed.
+133.07 mW and within the goal of 119.8 mW (runs/ record 20). Its whole
+sign-off ended **SIGNOFF OPEN** with the goal passed, in the run of the
+release 1.2 candidate below (record 21).
+
+The release 1.2 candidate, commit 33f91ad, passed CI and was judged by one
+`make signoff` of the four revisions on a fresh checkout (runs/ record 21):
+revisions A, B and D ended **SIGNOFF OPEN**, and revision C **SIGNOFF
+FAIL**, its equivalence check leaving one CRC24 register undecided. In that
+build, revisions B's and C's layouts differed from release 1.1's, because
+the register comparison reported one register a round later and the ECO
+patch follows the order of its points. Commit 65f655e sorts the points, and
+revisions B and C then rebuild byte for byte as release 1.1's. Release 1.2
+has not been made; it needs the same run on a commit with the fix.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -50,31 +59,33 @@ outline of the specification, section 15.
 
 ## Targets and results
 
-The figures come from one `make signoff` on a clean checkout of the release
-commit e3df5ba (runs/, record 18), unless the last column names another run.
+The figures of revisions A, B and C come from one `make signoff` on a clean
+checkout of the release commit e3df5ba (runs/, record 18), and those of
+revision D from the run of the release 1.2 candidate 33f91ad (record 21),
+unless the last column names another run.
 
-| Target | Limit | Revision A | Revision B | Revision C | Source |
-|---|---|---|---|---|---|
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +21.4 ps (func, SS) | +19.4 ps (func, SS) | +19.4 ps (func, SS) | sign-off |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.4 ps (func, FF) | sign-off |
-| Skew at port registers, clk | 5% of the period (35.5 ps) | 17.5 ps at SS | 17.5 ps at SS | 17.5 ps at SS | sign-off |
-| Clock slew at register and macro clock pins, TT | 60 ps | 35.0 ps | 35.0 ps | 35.0 ps | sign-off |
-| Clock slew at every tree pin, each mode and corner | 70 ps (specification 14.2) | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | own check |
-| Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | sign-off, estimate (typical RAM view) |
-| Power, workload run, TT | | 133.2 mW | 133.1 mW | 133.1 mW (133.07) | sign-off, estimate (typical RAM view) |
-| Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | sign-off |
-| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | same as revision B | sign-off, open; runs/ record 15 |
-| 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | same | bench of e350578, runs/ record 09 |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
-| Utilization | 60% | 59.3% | 59.3% | 59.3% | own check |
-| SLVT share | <= 25% | 3.8% | 3.9% | 3.9% | own check |
-| Outline | 42,606 um2 at 1.5:1 | 168.588 x 252.72 um, 42,606 um2 (1.499:1) | same | same | sign-off goals |
-| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | 70,411 synthesized, 96,464 placed | sign-off (`synth_cells`, placed cells), flow |
-| ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | 0 (1 spare renamed, 26 nets rerouted) | own check, sign-off frozen |
-| ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | 1 of 1, spare flop in chain 5 | own check |
-| Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | proved (sign-off, 17,241 of 17,241 registers) | sign-off, own check |
-| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18 |
-| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | the same runs, and make eco- and revc-logic-mutants |
+| Target | Limit | Revision A | Revision B | Revision C | Revision D | Source |
+|---|---|---|---|---|---|---|
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +21.4 ps (func, SS) | +19.4 ps (func, SS) | +19.4 ps (func, SS) | +28.2 ps (func, SS) | sign-off |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.1 ps (func, FF) | sign-off |
+| Skew at port registers, clk | 5% of the period (35.5 ps) | 17.5 ps at SS | 17.5 ps at SS | 17.5 ps at SS | 12.0 ps at SS | sign-off |
+| Clock slew at register and macro clock pins, TT | 60 ps | 35.0 ps | 35.0 ps | 35.0 ps | 36.5 ps | sign-off |
+| Clock slew at every tree pin, each mode and corner | 70 ps (specification 14.2) | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 64.6 ps at SS, 0 pins over | own check |
+| Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.16% VDD, 1.45% VSS | sign-off, estimate (typical RAM view) |
+| Power, workload run, TT | revision D: 119.8 mW (goal) | 133.2 mW | 133.1 mW | 133.1 mW (133.07) | 118.74 mW | sign-off, estimate (typical RAM view) |
+| Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | sign-off |
+| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | same as revision B | same as revision C | sign-off, open; runs/ record 15 |
+| 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | same | 641.8 Gb/s (runs/ record 20) | bench of e350578, runs/ record 09 |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
+| Utilization | 60% | 59.3% | 59.3% | 59.3% | 59.8% | own check |
+| SLVT share | <= 25% | 3.8% | 3.9% | 3.9% | 14.2% | own check |
+| Outline | 42,606 um2 at 1.5:1 | 168.588 x 252.72 um, 42,606 um2 (1.499:1) | same | same | same | sign-off goals |
+| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | 70,411 synthesized, 96,464 placed | 70,839 synthesized, 99,335 placed | sign-off (`synth_cells`, placed cells), flow |
+| ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | 0 (1 spare renamed, 26 nets rerouted) | laid out afresh | own check, sign-off frozen |
+| ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | 1 of 1, spare flop in chain 5 | laid out afresh | own check |
+| Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | proved (sign-off, 17,241 of 17,241 registers) | proved (sign-off, 17,241 of 17,241; `make revd-equivalence`) | sign-off, own check |
+| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | not measured | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18 |
+| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | not measured | the same runs, and make eco- and revc-logic-mutants |
 
 ## What is closed and what is open
 
@@ -121,8 +132,11 @@ Closed:
   flow's power report with the workload activity (`make revd-power`), the
   parser's gates of `eco/0006` (specification 18.3, review rows R52 to R55)
   and the power goal met at 118.74 mW in the second attempt, with revision
-  D's port traces equal to revision C's (`make revd-ports`, runs/ record 20);
-* CI in about 19 minutes on a clean clone, revision D's flow included;
+  D's port traces equal to revision C's (`make revd-ports`, runs/ record 20),
+  and revision D's whole sign-off ending SIGNOFF OPEN with the goal passed
+  (record 21);
+* CI in about 22 minutes on a clean clone (26 steps on 33f91ad), revision
+  D's flow, power report and port traces included;
 * release 1.1 judged by one `make signoff` of all three revisions (runs/
   record 18).
 
@@ -161,8 +175,12 @@ Open, each listed in signoff/pending with its figure:
   netlist register by register, and that netlist equal to the patched RTL.
 * Revision C keeps revision B's latency misses (context, pairs and stacked
   runs), listed in signoff/pending.
-* Revision D keeps revision C's latency misses, and it is in no release:
-  release 1.2, one `make signoff` of all four revisions, has not been made.
+* Release 1.2: the candidate run at 33f91ad ended SIGNOFF FAIL for
+  revision C on an undecided CRC24 register, in a build whose revision B
+  and C layouts had varied from release 1.1's (runs/ record 21). The fix is
+  landed (65f655e); CI and one `make signoff` of the four revisions on a
+  commit with it remain to be run. Revision D keeps revision C's latency
+  misses and is in no release.
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
 
