@@ -100,11 +100,13 @@ function-passing:
 	signoff run signoff/tsu.toml -D design_file=$(PASSING_DIR)/design.json \
 	    --only coverage,mutants -j $(THREADS) --out $(PASSING_DIR)/signoff
 
-# The same for revisions B and C, on their patched copies and with the rows
-# of their own configurations
-.PHONY: eco-function-passing revc-function-passing
-eco-function-passing revc-function-passing: %-function-passing: %-function-passing-design
-	signoff run signoff/$(if $(filter eco,$*),tsu_eco,tsu_revc).toml \
+# The same for revisions B, C and D, on their patched copies and with the
+# rows of their own configurations
+revision_config = $(if $(filter eco,$(1)),tsu_eco,$(if $(filter revc,$(1)),tsu_revc,tsu_revd))
+
+.PHONY: eco-function-passing revc-function-passing revd-function-passing
+eco-function-passing revc-function-passing revd-function-passing: %-function-passing: %-function-passing-design
+	signoff run signoff/$(call revision_config,$*).toml \
 	    -D design_file=build/$*/function-passing/design.json \
 	    --only coverage,mutants -j $(THREADS) --out build/$*/function-passing/signoff
 
@@ -118,24 +120,43 @@ KEEP_tsu_regs   := tsu_front tsu_back tsu_reset_sync tsu_sync
 KEEP_tsu_launch := tsu_front tsu_regs tsu_reset_sync tsu_edit tsu_hold tsu_tx
 KEEP_tsu_rx     := tsu_back tsu_regs tsu_reset_sync tsu_ctx tsu_parse tsu_clock_gate
 
-.PHONY: eco-logic-mutants revc-logic-mutants
-eco-logic-mutants revc-logic-mutants: %-logic-mutants: %-function-passing-design
-	@config=$(if $(filter eco,$*),tsu_eco,tsu_revc); \
-	$(foreach unit,$(ECO_UNITS),$(foreach seed,$(LOGIC_SEEDS), \
+# Revision D's power patches change seven modules. Each gate enable is
+# written in the module whose registers it gates, so the clock gate's own
+# module is kept as written in every draw, and so is the RAM below the
+# hold store. Revision D's mutants on added lines are listed against
+# revision C's copy, so that they are those of its own patches.
+REVD_UNITS           := tsu_edit tsu_hold tsu_launch tsu_tx tsu_regs tsu_rx tsu_parse
+REVD_KEEP_tsu_edit   := tsu_front tsu_regs tsu_reset_sync tsu_hold tsu_launch tsu_tx tsu_clock_gate
+REVD_KEEP_tsu_hold   := tsu_front tsu_regs tsu_reset_sync tsu_edit tsu_launch tsu_tx tsu_ram tsu_clock_gate
+REVD_KEEP_tsu_launch := tsu_front tsu_regs tsu_reset_sync tsu_edit tsu_hold tsu_tx tsu_clock_gate
+REVD_KEEP_tsu_tx     := tsu_front tsu_regs tsu_reset_sync tsu_edit tsu_hold tsu_launch tsu_clock_gate
+REVD_KEEP_tsu_regs   := tsu_front tsu_back tsu_reset_sync tsu_sync tsu_clock_gate
+REVD_KEEP_tsu_rx     := tsu_back tsu_regs tsu_reset_sync tsu_ctx tsu_parse tsu_clock_gate
+REVD_KEEP_tsu_parse  := tsu_back tsu_regs tsu_reset_sync tsu_ctx tsu_rx tsu_clock_gate
+
+logic_units    = $(if $(filter revd,$(1)),$(REVD_UNITS),$(ECO_UNITS))
+logic_keep     = $(if $(filter revd,$(1)),$(REVD_KEEP_$(2)),$(KEEP_$(2)))
+logic_original = $(if $(filter revd,$(1)),build/revc/src/rtl,rtl)
+
+.PHONY: eco-logic-mutants revc-logic-mutants revd-logic-mutants
+revd-logic-mutants: revc-source
+eco-logic-mutants revc-logic-mutants revd-logic-mutants: %-logic-mutants: %-function-passing-design
+	@config=$(call revision_config,$*); \
+	$(foreach unit,$(call logic_units,$*),$(foreach seed,$(LOGIC_SEEDS), \
 	    dir=build/$*/logic-mutants/$(unit)-$(seed); mkdir -p $$dir; \
 	    { echo "include = [\"signoff/$$config.toml\"]"; echo "name    = \"$${config}_$(unit)\""; \
-	      for module in $(KEEP_$(unit)); do echo; echo "[[mutants.keep]]"; \
+	      for module in $(call logic_keep,$*,$(unit)); do echo; echo "[[mutants.keep]]"; \
 	        echo "module = \"$$module\""; echo "reason = \"draws held to $(unit), which the patches change\""; \
 	      done; } > $$dir/config.toml; \
 	    signoff run $$dir/config.toml -D design_file=build/$*/function-passing/design.json \
 	        --only mutants --seed $(seed) -j $(THREADS) --out $$dir/signoff > $$dir/run.log 2>&1; \
 	    grep -q 'fail keep/' $$dir/run.log && { grep 'fail keep/' $$dir/run.log; exit 1; }; \
-	    python3 scripts/eco_mutants.py $$dir/signoff/mutants/mutants.csv build/$*/src rtl || exit 1; \
+	    python3 scripts/eco_mutants.py $$dir/signoff/mutants/mutants.csv build/$*/src $(call logic_original,$*) || exit 1; \
 	))
 
-.PHONY: eco-function-passing-design revc-function-passing-design
-eco-function-passing-design revc-function-passing-design: %-function-passing-design:
+.PHONY: eco-function-passing-design revc-function-passing-design revd-function-passing-design
+eco-function-passing-design revc-function-passing-design revd-function-passing-design: %-function-passing-design:
 	$(MAKE) --no-print-directory $*-source
 	mkdir -p build/$*/function-passing
 	python3 scripts/passing_runs.py build/$*/src/design.json signoff/pending \
-	    $(if $(filter eco,$*),tsu_eco,tsu_revc) > build/$*/function-passing/design.json
+	    $(call revision_config,$*) > build/$*/function-passing/design.json

@@ -8,7 +8,7 @@ import re
 import sys
 
 design_path, pending_path = sys.argv[1:3]
-# the configuration whose rows count: tsu (revision A), tsu_eco, tsu_revc
+# the configuration whose rows count: tsu (revision A), tsu_eco, tsu_revc, tsu_revd
 name = sys.argv[3] if len(sys.argv) > 3 else "tsu"
 
 listed = set()
