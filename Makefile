@@ -154,6 +154,15 @@ eco-logic-mutants revc-logic-mutants revd-logic-mutants: %-logic-mutants: %-func
 	    python3 scripts/eco_mutants.py $$dir/signoff/mutants/mutants.csv build/$*/src $(call logic_original,$*) || exit 1; \
 	))
 
+# Hand-written mutants of revision D's copy, one for each class of survivor
+# of the draws above, each run on every bench run, the failing ones too
+.PHONY: revd-probes
+revd-probes: revc-source
+	$(MAKE) --no-print-directory revd-source
+	mkdir -p build/revd/probes
+	python3 scripts/mutant_probes.py tests/cases/revd_mutant_probes.txt build/revd/src build/revd/probes \
+	    > build/revd/probes/summary.txt; status=$$?; cat build/revd/probes/summary.txt; exit $$status
+
 .PHONY: eco-function-passing-design revc-function-passing-design revd-function-passing-design
 eco-function-passing-design revc-function-passing-design revd-function-passing-design: %-function-passing-design:
 	$(MAKE) --no-print-directory $*-source

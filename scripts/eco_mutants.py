@@ -29,6 +29,7 @@ for path in sorted((patched_dir / "rtl").glob("*.v")):
 
 drawn = 0
 on_patch = []
+unplaced = []
 for row in csv.DictReader(open(table_path)):
     drawn += 1
     verdict = row["verdict"]
@@ -36,7 +37,13 @@ for row in csv.DictReader(open(table_path)):
     if not match:
         if verdict in ("set aside", "proved equivalent"):
             continue
-        sys.exit(f"{table_path}: no place in mutant {row['number']}: {row['change'][:80]}")
+        # a cell that synthesis made without a source place: listed on its
+        # own with the logic that it belongs to, never taken as off the patch
+        logic = re.search(r"in the logic of (\S+)", row["change"])
+        if not logic:
+            sys.exit(f"{table_path}: no place and no logic in mutant {row['number']}: {row['change'][:80]}")
+        unplaced.append((row["number"], row["draw"], verdict, row["run"], row["change"]))
+        continue
     name, line = match.group(1), int(match.group(2))
     if line in added.get(name, ()):
         on_patch.append((row["number"], row["draw"], verdict, row["run"], row["change"]))
@@ -48,3 +55,8 @@ caught = sum(1 for entry in on_patch if entry[2] == "caught")
 print(f"{table_path}: {drawn} drawn, {len(on_patch)} on lines the patches add, {caught} caught")
 for number, draw, verdict, run, change in on_patch:
     print(f"  {number:>4} {draw:8s} {verdict:12s} {run or '-':16s} {change[:150]}")
+if unplaced:
+    caught = sum(1 for entry in unplaced if entry[2] == "caught")
+    print(f"  and {len(unplaced)} with no source line, {caught} caught:")
+    for number, draw, verdict, run, change in unplaced:
+        print(f"  {number:>4} {draw:8s} {verdict:12s} {run or '-':16s} {change[:150]}")
