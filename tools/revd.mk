@@ -60,6 +60,17 @@ revd-bench:
 	    MACRO_MODEL=$(REVD_SRC)/rtl/macros/fakeregfile_128x64.v \
 	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(REVD_SRC)/design.json | tr '\n' ' ')"
 
+# One bench of a changed copy of the patched copy, for scripts/mutant_probes.py:
+# PROBE_SRC is the copy, PROBE_DIR the log folder, BENCH_SLOTS as for bench
+.PHONY: revd-probe-bench
+revd-probe-bench:
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_DIR) \
+	    BENCH_SIM='$(BENCH_SIM) -I$(PROBE_SRC)/rtl -DTSU_CASE_DIR=\"$(PROBE_SRC)/tests/cases/\"' \
+	    RTL="$$(python3 flow/eco_design.py --files $(REVD_SRC)/design.json | sed 's#$(REVD_SRC)/#$(PROBE_SRC)/#g')" \
+	    BENCH_TB="$(PROBE_SRC)/tb/tsu_tb_pkg.sv $(PROBE_SRC)/tb/tsu_tb.sv" \
+	    MACRO_MODEL=$(PROBE_SRC)/rtl/macros/fakeregfile_128x64.v \
+	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(PROBE_SRC)/design.json | tr '\n' ' ')"
+
 # ----------------------------------------------------------------------------
 # Port traces of revisions C and D
 # ----------------------------------------------------------------------------
