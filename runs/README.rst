@@ -161,6 +161,11 @@ The bench runs on the RTL are listed below.
 |    |                      |            | and idle tx_data; 9 of 12 and 6 of 11 runs pass on   |
 |    |                      |            | both                                                 |
 +----+----------------------+------------+------------------------------------------------------+
+| 22 | coverage and mutants | 2416c7b    | revision D: 100% lines and branches, 28 of 30 and 19 |
+|    | on passing runs,     |            | of 20; draws held to the changed modules put 208     |
+|    | revision D           |            | mutants on patched lines, 160 caught; 48 survivors   |
+|    |                      |            | in five classes, each written out and run            |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,
@@ -169,6 +174,7 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
 14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
 17-release-1.0.1, 18-release-1.1, 19-revd-first-layout,
-20-revd-parser-gates and 21-release-1.2-candidate. In the ECO rows, a partial sign-off ran only the checks
+20-revd-parser-gates, 21-release-1.2-candidate and
+22-revd-coverage-and-mutants. In the ECO rows, a partial sign-off ran only the checks
 that its record names, and the cells are counted with taps from the stage's
 report.

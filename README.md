@@ -84,8 +84,8 @@ unless the last column names another run.
 | ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | 0 (1 spare renamed, 26 nets rerouted) | laid out afresh | own check, sign-off frozen |
 | ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | 1 of 1, spare flop in chain 5 | laid out afresh | own check |
 | Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | proved (sign-off, 17,241 of 17,241 registers) | proved (sign-off, 17,241 of 17,241; `make revd-equivalence`) | sign-off, own check |
-| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | not measured | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18 |
-| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | not measured | the same runs, and make eco- and revc-logic-mutants |
+| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18; make revd-function-passing at 2416c7b, record 22 |
+| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | 28 of 30, 19 of 20; 208 on the patched lines, 160 caught, 48 survivors (record 22) | the same runs, and make eco-, revc- and revd-logic-mutants |
 
 ## What is closed and what is open
 
@@ -121,6 +121,10 @@ Closed:
 * coverage and mutants of revisions B and C on their passing runs, with
   draws held to the modules that the patches change: no survivor lies on a
   patched line (runs/ record 18);
+* coverage and mutants of revision D on its passing runs, with draws held to
+  the seven modules that its power patches change, and each class of
+  survivor written out by hand and run on every bench run (`make
+  revd-probes`, runs/ record 22);
 * revision D's plan and build: the power table of revision C by group and
   kind (integration notes 6.3), specification 18, interface 10, review rows
   R44 to R51, the RTL patch `eco/0005` with every bench run giving revision
@@ -165,7 +169,16 @@ Open, each listed in signoff/pending with its figure:
   revc-function-passing` give the figures in the table; the survivors 14, 24
   and 109 are revision A's and were shown to leave the east port unchanged in
   every run, which is not a proof (runs/ record 10). The draws held to the
-  patched modules judge only the mutants that their seeds drew.
+  patched modules judge only the mutants that their seeds drew. Revision D's
+  standard draw leaves 12, 15 and 107, in revision A's logic, and its held
+  draws leave 48 of 208 mutants on the patched lines (runs/ record 22):
+  38 open a gate in more cycles or keep it closed only in reset, and change
+  no run when written out together; 3 in the parser's record queue are
+  caught only by the context and stacked runs, which fail on latency; 2 on
+  the skid register's arrival-time gate are caught only at SLOTS = 1; and 5
+  are revision C's data registers moved behind a gate, of which the message
+  type flag of parser copy 1 needs a bench part that the bench does not yet
+  have.
 * Revision B's equivalence check in sign-off leaves one register,
   `u_back.u_tx.s12_term[185]`, undecided in its SAT step. The routed netlist
   keeps revision A's CRC24 tree, which the ECO does not touch, while the
@@ -208,6 +221,13 @@ Known weak points:
 * The revision B bench accepts a low `rx_ready` that follows a transfer, a
   revision A low cycle, or idle ready cycles after one, outside the stretches
   that its cases mark as below capacity.
+* The sign-off's mutant draw runs at the header's SLOTS = 2 on the passing
+  runs only. Two states that revision D's gates depend on are reached there
+  by no passing run: a parser copy's record queue two deep (only the context
+  and stacked runs, whose releases stack), and a segment waiting a second
+  cycle in the skid register (only at SLOTS = 1). Mutants of those gates are
+  caught by those runs and by nothing that the draw counts (runs/ record
+  22).
 
 ## Building
 
@@ -233,7 +253,9 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make signoff` | the four revisions rebuilt, their own checks and the four sign-off runs, one at a time |
 | `make function-passing` | coverage and mutants on the runs that pass, for the record |
 | `make eco-function-passing`, `make revc-function-passing` | the same for revisions B and C on their patched copies |
-| `make eco-logic-mutants`, `make revc-logic-mutants` | mutants drawn in each module that the patches change, listing those on the added lines |
+| `make eco-logic-mutants`, `make revc-logic-mutants`, `make revd-logic-mutants` | mutants drawn in each module that the patches change, listing those on the added lines |
+| `make revd-function-passing` | coverage and mutants of revision D on its passing runs |
+| `make revd-probes` | hand-written mutants of revision D's copy, one for each class of survivor, run on every bench run |
 | `make bench`, `make bench-slots1`, `make bench-slots2` | the bench in the simulator, at the header's SLOTS or the one named |
 | `make revc-bench`, `make revd-bench` | revision C's or D's bench on its patched copy, `build/revc/src` or `build/revd/src` |
 | `make revd-ports` | revision C's and D's benches with port traces, compared cycle by cycle at SLOTS 2 and 1 |
