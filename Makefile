@@ -34,6 +34,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# 'make' alone builds everything: FORCE above is the first rule, so the goal
+# is named
+.DEFAULT_GOAL := all
+
 .PHONY: all
 all: final views power-sources eco eco-views revc revc-views revd revd-views revd-power-sources
 
