@@ -14,7 +14,7 @@ diff --git a/model/tsu_cases.py b/model/tsu_cases.py
                         THRESHOLD_MASK, THRESHOLD_RESET, UDP_EVENT, VLAN_TPID, TsuModel, control_word, crc24,
                         eop_bytes)
  
-@@ -2717,7 +2717,7 @@
+@@ -2731,7 +2731,7 @@
      "stacked":    lambda: run_pairs(1, run_pairs(0, run_context(1, run_context(0, Run("stacked", 404))))),
  }
  
@@ -23,7 +23,7 @@ diff --git a/model/tsu_cases.py b/model/tsu_cases.py
  RUNS_C = {
      "taken":      run_taken,
  }
-@@ -2739,7 +2739,7 @@
+@@ -2753,7 +2753,7 @@
      parser.add_argument("runs", nargs="*")
      args = parser.parse_args()
      select_revision(args.revision)
@@ -32,7 +32,7 @@ diff --git a/model/tsu_cases.py b/model/tsu_cases.py
      args.runs = args.runs or list(runs)
      unknown = [name for name in args.runs if name not in runs]
      if unknown:
-@@ -2750,7 +2750,7 @@
+@@ -2764,7 +2764,7 @@
          run = runs[name]()
  
          # every run ends with TAKEN against the model, after its last drain
@@ -667,18 +667,18 @@ diff --git a/tests/cases/forms.hex b/tests/cases/forms.hex
 diff --git a/tests/cases/hold.hex b/tests/cases/hold.hex
 --- a/tests/cases/hold.hex
 +++ b/tests/cases/hold.hex
-@@ -1491,7 +1491,7 @@
- 04000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001a
- 04000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001b
+@@ -1506,7 +1506,7 @@
+ 04000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001c
+ 04000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001d
  0f0000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000
 -22000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000ffffffff00000002545355430000
 +22000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000ffffffff00000002545355440000
  220000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000100000002000000010004
  210000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000002000010000008
  21000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000200000000000c
-@@ -1573,7 +1573,7 @@
- 240000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000011
- 240000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000012
+@@ -1599,7 +1599,7 @@
+ 240000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000013
+ 240000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000014
  23000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000c
 -22000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000ffffffff00000002545355430000
 +22000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000ffffffff00000002545355440000

@@ -1630,6 +1630,20 @@ def run_hold():
             sequence_new_packet(run, channel, other, True)
             run.flush()
     finish(run)
+
+    # The messages that prove not to be events once more, in the other
+    # parser copy. Above, each pair's second burst, which carries the
+    # message type, falls to the first copy, and the record is completed
+    # from the context kept beside S4; two short bursts of another channel
+    # ahead move the word positions so that the second copy takes them.
+    channels = rng.sample(range(CHANNELS), 5)
+    frames = [ptp_frame(rng, "ipv6", True, message_type, 60, old=0x1234) for message_type in (0x8, 0xB, 0x1)]
+    frames.append(ptp_frame(rng, "ipv6", True, 0, 60, version=1, old=0x1234))
+    run.packet(channels[4], short_frame(run), [8])
+    run.packet(channels[4], short_frame(run), [8])
+    for index, frame in enumerate(frames):
+        run.packet(channels[index], frame, fill_sizes(words_of(frame), 8, 16))
+    finish(run)
     return run
 
 

@@ -145,13 +145,14 @@ verdict and summary; both were seen to stop it on made-up inputs.
 |       |                                  |     | and 6 errors)                    |
 +-------+----------------------------------+-----+----------------------------------+
 | D     | revision C's data registers that | 5   | s9-load-inverted,                |
-|       | the patches moved behind a gate: |     | field-need-bit5-inverted,        |
-|       | S9's load flags inverted (2),    |     | ip6-next-high and                |
+|       | the patches moved behind a gate: |     | field-need-bit5-inverted and     |
+|       | S9's load flags inverted (2),    |     | ip6-next-high: no run changes;   |
 |       | the parser's ``burst_field_need  |     | type-seen-copy1-high: no run     |
-|       | [5]`` inverted, ``burst_type_    |     | changes; type-seen-both-high:    |
-|       | seen`` of copy 1 and             |     | the hold run catches it (10      |
-|       | ``seen_untagged_ip6_next`` of    |     | errors), in copy 0               |
-|       | copy 0 stuck at 1                |     |                                  |
+|       | [5]`` inverted, ``burst_type_    |     | changes at 2416c7b, the hold run |
+|       | seen`` of copy 1 and             |     | catches it with its new part (10 |
+|       | ``seen_untagged_ip6_next`` of    |     | errors); type-seen-both-high:    |
+|       | copy 0 stuck at 1                |     | the hold run catches it (10      |
+|       |                                  |     | errors, 20 with the new part)    |
 +-------+----------------------------------+-----+----------------------------------+
 
 What the classes mean for the bench:
@@ -189,13 +190,24 @@ What the classes mean for the bench:
   proved.
 * D. These are revision C's data registers on the lines whose clock the
   patches changed, drawn because the held draws take whole modules. Four
-  change no run. ``burst_type_seen`` stuck at 1 is caught by the hold run in
-  parser copy 0 and not in copy 1: the hold run's cases that complete a pair
-  from the context kept beside S4 with the message type not seen reach copy
-  0 only. A first attempt at a bench part, which repeated those cases with a
-  short burst of another channel ahead of every other packet to turn the
-  slots' alternation, passed on revision D and did not catch the copy 1
-  mutant, and was not kept. The bench owes a part for copy 1 here.
+  change no run. ``burst_type_seen`` stuck at 1 was caught by the hold run
+  in parser copy 0 and not in copy 1: the hold run's messages that prove
+  not to be events (a general message type, or version 1, in the second
+  burst of a held IPv6 message) reach copy 0 only, and their records are
+  completed from the context kept beside S4. A probe in the parser showed
+  which copy completes such a record. Three attempts at a bench part failed
+  to reach copy 1 in that way and were not kept: the pairs completed beside
+  S4 repeated with a short burst ahead of every other packet, the four
+  messages with a short burst ahead, and with a short burst between each
+  held burst and its next. With two short bursts of another channel ahead,
+  the four messages go to copy 1. That part now ends the hold run, on
+  revisions A to D (``eco/0002``, ``eco/0004`` and ``eco/0005`` regenerated
+  by scripts/eco_patch.py from copies whose case files their own generators
+  wrote; only hold.hex and the generator's lines differ). Every run of every
+  revision gives its earlier result, the hold run passes at both SLOTS
+  values, type-seen-copy1-high is caught by it (10 errors), and seed 3 of
+  the parser's held draw, made again, now catches its mutant 99 in the hold
+  run; the other 41 draws were not made again.
 
 No survivor of classes W, R, Q and S shows a gate enable that is wrong in a
 cycle in which its registers are read on traffic that a passing run can
@@ -209,10 +221,8 @@ those counts in the sign-off's draw on the passing runs at SLOTS = 2.
 * Coverage and mutants stay open in revision D's sign-off, as for the other
   revisions, because the context, pairs and stacked runs fail on the latency
   bound (signoff/pending).
-* The survivors listed above stand: the standard draw's 12, 15 and 107, the
-  48 survivors on the added lines and the one in the CRC24 check. They were
-  measured on the twelve runs and reasoned from the RTL; none was proved
-  equivalent.
-* A bench part that completes a pair with the message type not seen in
-  parser copy 1 (class D) is owed.
+* The survivors listed above stand: the standard draw's 12, 15 and 107, 47
+  of the 48 survivors on the added lines (the copy 1 message type flag is
+  now caught) and the one in the CRC24 check. They were measured on the
+  twelve runs and reasoned from the RTL; none was proved equivalent.
 * The draws judge only the mutants that their seeds drew.

@@ -166,6 +166,10 @@ The bench runs on the RTL are listed below.
 |    | revision D           |            | mutants on patched lines, 160 caught; 48 survivors   |
 |    |                      |            | in five classes, each written out and run            |
 +----+----------------------+------------+------------------------------------------------------+
+| 22 | hold run, parser     | pre-commit | a part that takes messages which prove not to be     |
+|    | copy 1               |            | events to the second parser copy; every run of A to  |
+|    |                      |            | D as before; catches that copy's message type flag   |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,

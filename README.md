@@ -124,7 +124,8 @@ Closed:
 * coverage and mutants of revision D on its passing runs, with draws held to
   the seven modules that its power patches change, and each class of
   survivor written out by hand and run on every bench run (`make
-  revd-probes`, runs/ record 22);
+  revd-probes`, runs/ record 22), with a part of the hold run that takes
+  messages which prove not to be events to the second parser copy;
 * revision D's plan and build: the power table of revision C by group and
   kind (integration notes 6.3), specification 18, interface 10, review rows
   R44 to R51, the RTL patch `eco/0005` with every bench run giving revision
@@ -176,9 +177,9 @@ Open, each listed in signoff/pending with its figure:
   no run when written out together; 3 in the parser's record queue are
   caught only by the context and stacked runs, which fail on latency; 2 on
   the skid register's arrival-time gate are caught only at SLOTS = 1; and 5
-  are revision C's data registers moved behind a gate, of which the message
-  type flag of parser copy 1 needs a bench part that the bench does not yet
-  have.
+  are revision C's data registers moved behind a gate, four of which change
+  no run, while the fifth, the message type flag of parser copy 1, is caught
+  by a part that the hold run gained for it.
 * Revision B's equivalence check in sign-off leaves one register,
   `u_back.u_tx.s12_term[185]`, undecided in its SAT step. The routed netlist
   keeps revision A's CRC24 tree, which the ECO does not touch, while the
