@@ -205,9 +205,15 @@ What the classes mean for the bench:
   by scripts/eco_patch.py from copies whose case files their own generators
   wrote; only hold.hex and the generator's lines differ). Every run of every
   revision gives its earlier result, the hold run passes at both SLOTS
-  values, type-seen-copy1-high is caught by it (10 errors), and seed 3 of
-  the parser's held draw, made again, now catches its mutant 99 in the hold
-  run; the other 41 draws were not made again.
+  values, and type-seen-copy1-high is caught by it (10 errors). On commit
+  d7ced52, which holds the part, the parser's six held draws were made
+  again: two verdicts changed, both now caught by the hold run, mutant 99
+  of seed 3 (copy 1's ``burst_type_seen`` stuck at 1, on an added line) and
+  mutant 14 of seed 4 (copy 1's ``pair_type_pass`` stuck at 1, revision A's
+  logic); the standard draw, made again there, gave the figures and
+  survivors of section 1. The other 36 held draws were not made again, so
+  the module table above stands as measured on 2416c7b, with 161 of the 208
+  caught once the parser's draws of d7ced52 are counted.
 
 No survivor of classes W, R, Q and S shows a gate enable that is wrong in a
 cycle in which its registers are read on traffic that a passing run can

@@ -105,6 +105,14 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 21 | candidate, rev. D    | 33f91ad    | sign-off       | +28.2  | +5.1  |          | 0          | 59.8%  | 99,335 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 23 | release, revision A  | d7ced52    | sign-off       | +21.4  | +5.4  |          | 0          | 59.3%  | 96,415 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 23 | release, revision B  | d7ced52    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 23 | release, revision C  | d7ced52    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 23 | release, revision D  | d7ced52    | sign-off       | +28.2  | +5.1  |          | 0          | 59.8%  | 99,335 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -166,7 +174,7 @@ The bench runs on the RTL are listed below.
 |    | revision D           |            | mutants on patched lines, 160 caught; 48 survivors   |
 |    |                      |            | in five classes, each written out and run            |
 +----+----------------------+------------+------------------------------------------------------+
-| 22 | hold run, parser     | pre-commit | a part that takes messages which prove not to be     |
+| 22 | hold run, parser     | d7ced52    | a part that takes messages which prove not to be     |
 |    | copy 1               |            | events to the second parser copy; every run of A to  |
 |    |                      |            | D as before; catches that copy's message type flag   |
 +----+----------------------+------------+------------------------------------------------------+
@@ -179,6 +187,6 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
 17-release-1.0.1, 18-release-1.1, 19-revd-first-layout,
 20-revd-parser-gates, 21-release-1.2-candidate and
-22-revd-coverage-and-mutants. In the ECO rows, a partial sign-off ran only the checks
+22-revd-coverage-and-mutants and 23-release-1.2. In the ECO rows, a partial sign-off ran only the checks
 that its record names, and the cells are counted with taps from the stage's
 report.

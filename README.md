@@ -1,32 +1,31 @@
 # Tabora-TSU
 
-**Release 1.1 is commit e3df5ba.** CI passed on a clean clone of it, and one
-`make signoff` on a fresh checkout of it gave **SIGNOFF OPEN** for revision
-A, revision B and revision C (runs/, record 18). The figures below come from
-that run unless a line names another. No revision is signed off: what is
-open is listed below and in signoff/pending. The release adds revision C, a
-metal-only ECO with a sticky flag for framer cycles taken by releases
-(specification 17), the reference model's TRUNCATED count as the interface
-gives it with a bench part that clears EDIT while bursts are held, and
-coverage and mutants of the logic that the ECOs added.
+**Release 1.2 is commit d7ced52.** CI passed on a clean clone of it (26 of
+26 steps in 16 minutes 54 seconds). On a fresh checkout of it with an empty
+build folder, `make` built the four revisions, whose revision A, B and C
+final DEF and GDS are byte for byte release 1.1's, and one `make signoff`
+in the same checkout then gave (runs/, record 23):
 
-Revision D, an all-layer stepping of revision C's function for at least 10%
-less power (specification 18), is built after the release and is in no
-release yet. Its second layout, with the parser's clock gates of
-`eco/0006`, draws 118.74 mW in the workload run, 10.8% below revision C's
-133.07 mW and within the goal of 119.8 mW (runs/ record 20). Its whole
-sign-off ended **SIGNOFF OPEN** with the goal passed, in the run of the
-release 1.2 candidate below (record 21).
+```
+SIGNOFF OPEN tsu (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+SIGNOFF OPEN tsu_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, equiv; not applicable: antenna, levels, faults
+SIGNOFF OPEN tsu_revc (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+SIGNOFF OPEN tsu_revd (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+```
 
-The release 1.2 candidate, commit 33f91ad, passed CI and was judged by one
-`make signoff` of the four revisions on a fresh checkout (runs/ record 21):
-revisions A, B and D ended **SIGNOFF OPEN**, and revision C **SIGNOFF
-FAIL**, its equivalence check leaving one CRC24 register undecided. In that
-build, revisions B's and C's layouts differed from release 1.1's, because
-the register comparison reported one register a round later and the ECO
-patch follows the order of its points. Commit 65f655e sorts the points, and
-revisions B and C then rebuild byte for byte as release 1.1's. Release 1.2
-has not been made; it needs the same run on a commit with the fix.
+Revision D, revision C's function laid out afresh with clock gates
+(specification 18), draws **118.74 mW** in the workload run against
+revision C's **133.07 mW** in the same run, 10.8% less and within its goal
+of 119.8 mW. No revision is signed off. What is open is what signoff/pending
+lists: the latency bound under stacked releases in the context and pairs
+runs of every revision and the stacked run of revisions B, C and D, on the
+RTL and on both netlists (bench and gatesim); coverage and mutants of every
+revision, which sign-off measures only when every run passes; revision B's
+one undecided CRC24 register in its equivalence check, a fault of the tool;
+and, at SLOTS = 1, the forms, context, pairs and edge runs. The release
+adds revision D, its coverage and mutants on the passing runs (record 22),
+and the sorted register comparison that keeps revisions B and C on release
+1.1's layouts. Release 1.1 (e3df5ba, record 18) is the one before.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -59,10 +58,10 @@ outline of the specification, section 15.
 
 ## Targets and results
 
-The figures of revisions A, B and C come from one `make signoff` on a clean
-checkout of the release commit e3df5ba (runs/, record 18), and those of
-revision D from the run of the release 1.2 candidate 33f91ad (record 21),
-unless the last column names another run.
+The figures come from one `make signoff` of the four revisions on a clean
+checkout of the release commit d7ced52 (runs/, record 23), equal for
+revisions A, B and C to release 1.1's (record 18) and for revision D to the
+candidate run's (record 21), unless the last column names another run.
 
 | Target | Limit | Revision A | Revision B | Revision C | Revision D | Source |
 |---|---|---|---|---|---|---|
@@ -140,10 +139,12 @@ Closed:
   D's port traces equal to revision C's (`make revd-ports`, runs/ record 20),
   and revision D's whole sign-off ending SIGNOFF OPEN with the goal passed
   (record 21);
-* CI in about 22 minutes on a clean clone (26 steps on 33f91ad), revision
+* CI in about 17 minutes on a clean clone (26 steps on d7ced52), revision
   D's flow, power report and port traces included;
 * release 1.1 judged by one `make signoff` of all three revisions (runs/
-  record 18).
+  record 18), and release 1.2 by one `make` and one `make signoff` of all
+  four on a fresh checkout, revisions A to C on release 1.1's layouts and
+  every revision SIGNOFF OPEN (record 23).
 
 Open, each listed in signoff/pending with its figure:
 
@@ -189,12 +190,8 @@ Open, each listed in signoff/pending with its figure:
   netlist register by register, and that netlist equal to the patched RTL.
 * Revision C keeps revision B's latency misses (context, pairs and stacked
   runs), listed in signoff/pending.
-* Release 1.2: the candidate run at 33f91ad ended SIGNOFF FAIL for
-  revision C on an undecided CRC24 register, in a build whose revision B
-  and C layouts had varied from release 1.1's (runs/ record 21). The fix is
-  landed (65f655e); CI and one `make signoff` of the four revisions on a
-  commit with it remain to be run. Revision D keeps revision C's latency
-  misses and is in no release.
+* Revision D keeps revision C's latency misses (context, pairs and stacked
+  runs), listed in signoff/pending.
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
 
@@ -269,12 +266,13 @@ inputs' content, so a fresh checkout redoes only what changed.
 value, revision A's flow from synthesis to GDS with `signoff run --early` on
 the placed design, equivalence of the routed netlist, the own checks,
 `signoff run --only lock,design,bench,coverage,mutants`, and revision D's
-flow in the same way with its equivalence, floorplan and scan checks. On a
-clean clone of 4c4993d it took 19 minutes 13 seconds on this machine with 8
-threads and passed all 24 steps. The
-release commit e3df5ba, without revision D, took 12 minutes and passed 14.
+flow in the same way with its equivalence, floorplan and scan checks, its
+power report and its port traces. On a clean clone of the release commit
+d7ced52 it took 16 minutes 54 seconds on this machine with 8 threads and
+passed all 26 steps. The release commit e3df5ba, without revision D, took
+12 minutes and passed 14.
 
-`make signoff` of the four revisions should take about 3 hours on 8
-threads: release 1.1's run of three revisions took 2 hours 6 minutes, and
-revision D adds about 5 minutes of build and 40 to 47 minutes of sign-off
-(runs/ records 18 and 19).
+On 8 threads, release 1.2's `make` of the four revisions took 12 minutes on
+an empty build folder, and `make signoff` after it 2 hours 23 minutes, of
+which each revision's sign-off took 32 to 35 minutes; the memory in use
+peaked at about 26 GB (runs/ record 23).
