@@ -63,6 +63,12 @@ set_dont_touch [get_cells {*.u_bypass *.u_bypass_invert}]
 # them, since the macros need 50 ps of hold at every corner
 set_path_margin 100 -to [get_pins *.u_macro/*_in*]
 
+# A clock gate is clocked ahead of its registers by the tree behind it, so
+# where the flow asks for it, its enable gets a margin of that tree's delay
+if {[info exists ::env(SYNTH_GATE_MARGIN)]} {
+    set_path_margin $::env(SYNTH_GATE_MARGIN) -to [get_pins *.u_icg/ENA]
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
