@@ -39,7 +39,8 @@ FORCE:
 .DEFAULT_GOAL := all
 
 .PHONY: all
-all: final views power-sources eco eco-views revc revc-views revd revd-views revd-power-sources
+all: final views power-sources eco eco-views revc revc-views revd revd-views revd-power-sources \
+     reve reve-views reve-power-sources
 
 include tools/tools.mk
 include flow/flow.mk
@@ -50,6 +51,8 @@ include flow/revc_views.mk
 include tools/revc.mk
 include flow/revd.mk
 include tools/revd.mk
+include flow/reve.mk
+include tools/reve.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -73,6 +76,7 @@ SIGNOFF_OUT      ?= build/signoff/tsu
 SIGNOFF_ECO_OUT  ?= build/signoff/tsu_eco
 SIGNOFF_REVC_OUT ?= build/signoff/tsu_revc
 SIGNOFF_REVD_OUT ?= build/signoff/tsu_revd
+SIGNOFF_REVE_OUT ?= build/signoff/tsu_reve
 
 .PHONY: signoff own-checks
 own-checks: final
@@ -82,16 +86,19 @@ own-checks: final
 	$(MAKE) clock-check
 
 # Revision B is the ECO on revision A's database, revision C the
-# metal-only ECO on revision B's, and revision D revision C's function laid
-# out afresh, each with its own checks and configuration. The four runs are
-# made one after the other, whatever the earlier ones give.
-signoff: own-checks eco-checks revc-checks revd-checks views eco-views revc-views revd-views \
-         power-sources revd-power-sources
+# metal-only ECO on revision B's, revision D revision C's function laid
+# out afresh, and revision E revision D's function at 1.5 GHz, each with its
+# own checks and configuration. The five runs are made one after the other,
+# whatever the earlier ones give.
+signoff: own-checks eco-checks revc-checks revd-checks reve-checks \
+         views eco-views revc-views revd-views reve-views \
+         power-sources revd-power-sources reve-power-sources
 	signoff run signoff/tsu.toml -j $(THREADS) --out $(SIGNOFF_OUT); first=$$?; \
 	signoff run signoff/tsu_eco.toml -j $(THREADS) --out $(SIGNOFF_ECO_OUT); second=$$?; \
 	signoff run signoff/tsu_revc.toml -j $(THREADS) --out $(SIGNOFF_REVC_OUT); third=$$?; \
 	signoff run signoff/tsu_revd.toml -j $(THREADS) --out $(SIGNOFF_REVD_OUT); fourth=$$?; \
-	exit $$((first || second || third || fourth))
+	signoff run signoff/tsu_reve.toml -j $(THREADS) --out $(SIGNOFF_REVE_OUT); fifth=$$?; \
+	exit $$((first || second || third || fourth || fifth))
 
 # Coverage and mutants need every run to pass. While runs fail as listed
 # misses, this measures both on the other runs, for the record only.

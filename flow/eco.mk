@@ -8,10 +8,11 @@ ECO_REPORTS   := $(ECO_BUILD)/reports
 ECO_LOGS      := $(ECO_BUILD)/logs
 
 # Revision B's patches apply, in this order, to a copy of these. Later
-# revisions' patches in eco/ are not revision B's.
+# revisions' patches in eco/ are not revision B's, and revision E's own
+# constraints join only its copy.
 ECO_PATCHES   := eco/0001-held-threshold.patch eco/0002-bench-threshold.patch
 ECO_TREE      := rtl tb tests constraints model design.json
-ECO_SOURCES   := $(shell git ls-files $(ECO_TREE))
+ECO_SOURCES   := $(filter-out constraints/tsu_reve_%,$(shell git ls-files $(ECO_TREE)))
 
 # ----------------------------------------------------------------------------
 # Patched copy

@@ -32,6 +32,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("--files", action="store_true", help="print the RTL files and change nothing")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="set a clock's period and target in the copy")
     arguments = parser.parse_args()
 
     copy = os.path.dirname(arguments.design)
@@ -64,6 +66,15 @@ def main():
     # to read the copy's
     bench = design.get("bench") or {}
     bench["defines"] = (bench.get("defines") or []) + [f'TSU_CASE_DIR="{copy}/tests/cases/"']
+
+    # A speed grade changes a clock's period and target together
+    for setting in arguments.period:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"eco_design.py: no clock {port} to set to {period}")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
 
     with open(arguments.design, "w") as stream:
         json.dump(design, stream, indent=2)

@@ -244,6 +244,28 @@ source flow/pdn.tcl
 source flow/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
+# Clock gate threshold voltage
+# ----------------------------------------------------------------------------
+
+# A speed grade can take the instantiated gates in a faster threshold
+# voltage (CLOCK_GATE_VT), because each gate is clocked ahead of its
+# registers by the tree behind it, and its enable setup binds first
+if {[info exists ::env(CLOCK_GATE_VT)]} {
+    set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_$::env(CLOCK_GATE_VT)]
+    if {$gate_master eq "NULL"} {
+        error "no clock gate ICGx1_ASAP7_75t_$::env(CLOCK_GATE_VT)"
+    }
+    set swapped_gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+            $inst swapMaster $gate_master
+            incr swapped_gates
+        }
+    }
+    puts "clock gates swapped to $::env(CLOCK_GATE_VT): $swapped_gates"
+}
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 

@@ -111,8 +111,12 @@ link_design ${top}_views_top
 
 # Clock edges of 20 ps at the block's clock pins and the loads of the
 # block's own constraints. The views carry the block's clock tree, so the
-# clock is propagated from the pin.
-create_clock -name clk  -period 709  [get_ports clk]
+# clock is propagated from the pin. A speed grade gives its own core period.
+set core_period 709
+if {[info exists ::env(VIEWS_READ_PERIOD)]} {
+    set core_period $::env(VIEWS_READ_PERIOD)
+}
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_input_transition 20 [get_ports {clk hclk}]
 set_propagated_clock [all_clocks]

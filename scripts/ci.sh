@@ -83,6 +83,21 @@ step revd-scan        make scan-check SCAN_NETLIST=build/revd/6_final.v SCAN_DIR
 step revd-power       make revd-power POWER_STAGE=5_groute
 step revd-ports       make revd-ports
 
+# Revision E's flow at 666 ps, its own checks and its port traces against
+# revision D's
+step reve-synth       make reve-synth
+step reve-place       make reve-place
+step reve-early       signoff run signoff/tsu_reve.toml --early build/reve/3_place.def --out "$out/reve-early"
+step reve-cts         make reve-cts
+step reve-groute      make reve-groute
+step reve-route       make reve-route
+step reve-final       make reve-final
+step reve-equivalence make reve-equivalence
+step reve-floorplan   make check-floorplan CHECK_DB=build/reve/6_final.odb LOG_DIR=build/reve/logs
+step reve-scan        make scan-check SCAN_NETLIST=build/reve/6_final.v SCAN_DIR=build/reve/scan_check
+step reve-clocks      make reve-clock-check
+step reve-ports       make reve-ports
+
 # Sign-off of the function. Items that fail but stand in signoff/pending
 # leave it open, which passes here. The whole sign-off runs in make signoff.
 step signoff     signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff"

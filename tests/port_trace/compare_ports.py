@@ -17,7 +17,7 @@ def read_lines(path):
     return lines
 
 
-def compare_core(base, other):
+def compare_core(base, other, every_cycle):
     counts = {"cycles": 0, "presented": 0, "differ": 0, "idle_data": 0}
     for line_base, line_other in zip(base, other):
         fields_base, fields_other = line_base.split(), line_other.split()
@@ -32,6 +32,7 @@ def compare_core(base, other):
             counts["differ"] += data != fields_other[4]
         elif data != fields_other[4]:
             counts["idle_data"] += 1
+            counts["differ"] += every_cycle
     counts["differ"] += len(base) != len(other)
     return counts
 
@@ -54,6 +55,8 @@ def main():
     parser.add_argument("other", type=pathlib.Path)
     parser.add_argument("--id-base", required=True, help="ID register of the base revision, hex")
     parser.add_argument("--id-other", required=True, help="ID register of the other revision, hex")
+    parser.add_argument("--every-cycle", action="store_true",
+                        help="count tx_data while tx_valid is low as a difference too")
     args = parser.parse_args()
 
     runs = sorted(path.stem for path in args.base.glob("*.core"))
@@ -61,7 +64,8 @@ def main():
         sys.exit(f"compare_ports: no traces in {args.base}")
     failed = False
     for run in runs:
-        core = compare_core(read_lines(args.base / f"{run}.core"), read_lines(args.other / f"{run}.core"))
+        core = compare_core(read_lines(args.base / f"{run}.core"), read_lines(args.other / f"{run}.core"),
+                            args.every_cycle)
         bus_differ, id_reads = compare_bus(read_lines(args.base / f"{run}.bus"), read_lines(args.other / f"{run}.bus"),
                                            args.id_base.lower(), args.id_other.lower())
         failed |= bool(core["differ"] or bus_differ)

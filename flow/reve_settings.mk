@@ -1,0 +1,14 @@
+# ============================================================================
+# reve_settings.mk : revision E's period and layout settings
+# ============================================================================
+
+REVE_PERIOD := 0.666
+
+# Clock tree buffers in SLVT, for a shallower tree with less derated delay
+# on each branch, the stage gates in SLVT for their enable setup, and scan
+# chains that follow the clock gates, so that a scan input sees no skew
+# between gated branches
+REVE_SETTINGS := SCAN_ORDER=gate \
+                 CLOCK_GATE_VT=SL \
+                 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_SL \
+                 CTS_BUFFERS="BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
