@@ -397,3 +397,56 @@ are revision C's runs on the copy with all five patches, in the simulator.
 |     |          | add hold buffers where gated and free       | power report and on timing before           | hold buffers 18,046 in the      |
 |     |          | branches meet.                              | routing (runs, record 20).                  | routed layout                   |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+
+The rows below were worked through revision E's plan (specification 19)
+against the worst paths of its first layout at 666 ps, with no reviewer
+apart from its authors. The figures in the last column are the flow's on the
+final layout at SS (runs, record 24) unless a sign-off is named.
+
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| Id  | Severity | Failing case                                | Fix                                         | Covered by                      |
++=====+==========+=============================================+=============================================+=================================+
+| R56 | serious  | At 666 ps the context loop (RAM read,       | No RTL change. The SLVT tree cuts the       | revision E sign-off: slack;     |
+|     |          | channel compare and 192-bit bypass select   | derated clock on both ends of the path, and | record 24: +31.1 ps from the    |
+|     |          | in one cycle beside the context RAMs) has   | the context column stays where it is        | RAMs, +60.5 ps into the bypass  |
+|     |          | 43 ps less; the first layout missed by 11   | (specification 19.3).                       | at SS                           |
+|     |          | ps from a context RAM read to the pair      |                                             |                                 |
+|     |          | results.                                    |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R57 | serious  | The editor copies' field sums cross the     | The SLVT tree, which takes about 35 ps of   | revision E sign-off: slack;     |
+|     |          | middle band to S8 and S9 in 13 to 22        | derated tree off these paths (specification | record 24: +29.3 ps at SS       |
+|     |          | levels; the first layout missed by 19.9 ps  | 19.3).                                      |                                 |
+|     |          | at global route.                            |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R58 | serious  | The hold banks' write bus fans from S7 to   | The SLVT tree; the write data stays gated   | revision E sign-off: slack;     |
+|     |          | 32 RAMs, and their read bus returns to S9;  | as in revision D (specification 18.3,       | record 24: write +12.1 ps, read |
+|     |          | the first layout missed by 22.4 ps on the   | 19.3).                                      | +66.5 ps at SS                  |
+|     |          | write data.                                 |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R59 | moderate | The 512-bit CRC24 trees at the input (S2 to | None needed: the first layout met them, and | revision E sign-off: slack;     |
+|     |          | S4) and output (S11, S12) lose 43 ps of     | they are split over stages as in revision A | record 24: input +81.0 ps,      |
+|     |          | period each.                                | (specification 14.1).                       | output +33.9 ps at SS           |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R60 | serious  | A stage gate is clocked ahead of its        | Stage gates in SLVT, an SLVT tree that is   | revision E sign-off: slack      |
+|     |          | registers by the tree behind it, up to 270  | shallower behind each gate, and a synthesis | (gating checks); record 24:     |
+|     |          | ps at SS, and the RVT gate asks for 64 ps   | margin of 120 ps on the enables             | +50.7 ps at SS                  |
+|     |          | of enable setup; the ready chains into the  | (specification 19.3).                       |                                 |
+|     |          | input stage and parser gates missed by 24.0 |                                             |                                 |
+|     |          | ps.                                         |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R61 | moderate | Scan shift runs on the same tree with       | The chains are stitched by location within  | revision E own scan check (8    |
+|     |          | chains reordered to follow the clock gates, | each gate's group, with the chain ports as  | chains flushed); shift mode     |
+|     |          | so a chain could skip or repeat flops, and  | before (specification 19.3).                | timing in its sign-off          |
+|     |          | shift hold could change.                    |                                             |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R62 | moderate | The east port registers keep 433 ps for the | No change: every east port has its own      | revision E sign-off: slack,     |
+|     |          | gearbox bus, and their clock must lie       | register at the pin, as in revision A       | clocks; own clock check: 15.0   |
+|     |          | within 33.3 ps of the mean at every corner. | (specification 14.2).                       | ps at SS; record 24: +12.9 ps   |
+|     |          |                                             |                                             | at tx_data                      |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
+| R63 | minor    | At 666 ps the registers, resets and taken   | Listed as misses of revision E, each traced | make reve-ports; revision E     |
+|     |          | runs fail on both revision D's and revision | to the bench: a table of 64 core resets, a  | sign-off: bench, listed in      |
+|     |          | E's copies, which pass at 709 ps.           | backlog low cycle accepted only behind a    | signoff/pending                 |
+|     |          |                                             | transfer, and a reset judged a cycle late   |                                 |
+|     |          |                                             | (specification 19.4).                       |                                 |
++-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+

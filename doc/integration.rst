@@ -633,7 +633,7 @@ RAMs is an estimate at SS and FF.
 8 Rebuilding the views
 ======================
 
-The make targets below rebuild the views of the three revisions from the
+The make targets below rebuild the views of the revisions from the
 repository.
 
 +----------------------------+--------------------------------------------------+
@@ -665,9 +665,18 @@ repository.
 +----------------------------+--------------------------------------------------+
 | ``make revc-views-read``   | revision C's views read in a fresh session       |
 +----------------------------+--------------------------------------------------+
+| ``make revd``,             | revision D's database, GDS and views in          |
+| ``make revd-views``        | build/revd/ and build/revd/views/                |
++----------------------------+--------------------------------------------------+
+| ``make reve``,             | revision E's database, GDS and views in          |
+| ``make reve-views``        | build/reve/ and build/reve/views/                |
++----------------------------+--------------------------------------------------+
+| ``make reve-views-read``   | revision E's views read in a fresh session at    |
+|                            | its period of 666 ps                             |
++----------------------------+--------------------------------------------------+
 | ``make floorplan-picture`` | the floorplan picture of section 2               |
 +----------------------------+--------------------------------------------------+
-| ``make signoff``           | the three revisions rebuilt, the project's       |
+| ``make signoff``           | the five revisions rebuilt, the project's        |
 |                            | checks of each and the sign-off run of each      |
 +----------------------------+--------------------------------------------------+
 
@@ -731,11 +740,53 @@ Software sees one change, the ID (0x54535544, Tabora-TSU interface, section
 10). ``tx_data`` while ``tx_valid`` is low now holds the last part of the
 output stages, and no gearbox may read it then.
 
-Revision D draws 121.78 mW in the workload run at TT, 11.29 mW less than
-revision C, with the same RAM allowance of 52.50 mW (runs, record 19). The
-goal of 119.8 mW is not met yet. The chip's power budget and the drop
-analysis at the top level can take revision D's figure, which rests on the
-typical RAM view and is an estimate.
+Revision D draws 118.74 mW in the workload run at TT, 14.33 mW less than
+revision C, with the same RAM allowance of 52.50 mW (runs, record 23), and
+meets its goal of 119.8 mW. The chip's power budget and the drop analysis at
+the top level can take revision D's figure, which rests on the typical RAM
+view and is an estimate.
 
 Revision D's views are built by ``make revd-views`` into build/revd/ and
 build/revd/views/ with the same file names as revision A's.
+
+11 Revision E
+=============
+
+Revision E is revision D's RTL timed with a core clock of 666 ps (1.5 GHz),
+laid out afresh with revision D's outline, pins, pin order, macro places and
+power grid (Tabora-TSU specification, section 19). It takes revision D's
+place at the top level, and the changes for the chip are in timing alone.
+
+What changes is listed below.
+
++------------------------------+------------------------------------------------+
+| Item                         | Revision E                                     |
++==============================+================================================+
+| ``clk``                      | 666 ps, with the same uncertainty (21 ps       |
+|                              | setup, 8 ps hold)                              |
++------------------------------+------------------------------------------------+
+| Port budgets from the mean   | west 267 ps, north 334 ps, east 433 ps; AHB    |
+| clock arrival                | 900 ps of ``hclk`` as before                   |
++------------------------------+------------------------------------------------+
+| Crossings and reset inputs   | bounded to 666 ps                              |
++------------------------------+------------------------------------------------+
+| Clock insertion at the port  | 243.4 ps at SS, 186.0 ps at TT and 155.3 ps at |
+| registers                    | FF, against 277.4, 203.7 and 162.5 ps for      |
+|                              | revision A; largest distance from the mean     |
+|                              | 15.0 ps at SS                                  |
++------------------------------+------------------------------------------------+
+| Timing models                | new values on the same arcs; the east edge's   |
+|                              | clock-to-output is 399.8 ps late at SS and     |
+|                              | 200.6 ps early at FF                           |
++------------------------------+------------------------------------------------+
+
+The abstract has the same 1,223 signal pins, and each timing model the same
+4,846 arcs, as revision D's (views of the layout of runs, record 24, read in
+a fresh session at 666 ps by ``make reve-views-read``). The top level must
+time the block again with revision E's models and its own clock at 666 ps,
+and its tree must allow for revision E's shorter insertion delay. Pins, pin
+order, outline, stream formats, registers, the ID and the latency in cycles
+are revision D's (Tabora-TSU interface, section 11). Power at 1.5 GHz is
+given with the sign-off figures in the README. Revision E's views are built
+by ``make reve-views`` into build/reve/ and build/reve/views/ with the same
+file names as revision A's.

@@ -751,3 +751,16 @@ revision C (section 9), and only the two points below differ.
 
 A segment is presented only in a cycle with ``tx_valid`` high (3.2), so in
 every revision the gearbox reads ``tx_data`` and ``tx_ctrl`` only then.
+
+11 Revision E
+=============
+
+Revision E is revision D at a core clock of 666 ps (1.5 GHz). Every port
+behaves as in revision D (section 10) in every core cycle, with the same
+ID (0x54535544) and the same ``tx_data`` while ``tx_valid`` is low, so
+software cannot tell the two revisions apart by a register. Latencies,
+ready timing and the rules of sections 3 to 10 are counted in core cycles
+and are unchanged. The register access handshake takes the same number of
+``hclk`` cycles, and the number of core cycles between an access and its
+effect follows the ratio of the two clocks, as it does in every revision.
+

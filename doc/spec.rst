@@ -2326,3 +2326,119 @@ Revision D's routed netlist is proved equal to its patched RTL, and its
 sign-off judges the drop-in with a [frozen] table that starts from revision
 C's routed DEF and keeps its pins, pin order and outline, with the goal
 ``power_mw`` at most 119.8.
+
+19 Revision E
+=============
+
+19.1 Function
+-------------
+
+Revision E is revision D timed with a core clock of 666 ps (1.5 GHz), a
+drop-in part for revision D at the top level. It keeps revision D's RTL
+without a change, and with it the pins, pin order, outline, registers and
+every port's behaviour in every core cycle, the ID (0x54535544) and
+``tx_data`` while ``tx_valid`` is low included. The latency path keeps its
+12 cycles at SLOTS = 2 and 13 at SLOTS = 1, so an unheld burst takes
+8.0 ns in place of 8.5 ns from the west to the east registers. Only the
+register access handshake counts in both clocks, and its length in core
+cycles follows the ratio of the two clocks as in every revision (10.2).
+
+19.2 Clock and budgets
+----------------------
+
+The constraints of both modes set the period, the port budgets and the
+bound on crossings and reset inputs from named values at the head of each
+file. The values are below.
+
++-----------------------------------+------------------+------------------+
+| Value                             | Revision D       | Revision E       |
++===================================+==================+==================+
+| ``clk`` period                    | 709 ps           | 666 ps           |
++-----------------------------------+------------------+------------------+
+| Uncertainty, setup and hold       | 21 ps, 8 ps      | 21 ps, 8 ps      |
++-----------------------------------+------------------+------------------+
+| West ``rx_*`` budget (40%)        | 284 ps           | 267 ps           |
++-----------------------------------+------------------+------------------+
+| North ``time_*`` budget (50%)     | 355 ps           | 334 ps           |
++-----------------------------------+------------------+------------------+
+| East ``tx_*`` budget (65%)        | 461 ps           | 433 ps           |
++-----------------------------------+------------------+------------------+
+| Crossings and reset inputs        | 709 ps           | 666 ps           |
++-----------------------------------+------------------+------------------+
+| Port register skew (5%)           | 35.4 ps          | 33.3 ps          |
++-----------------------------------+------------------+------------------+
+| AHB-Lite, ``hclk``, scan shift    | 900 ps of 2 ns, 100 MHz             |
++-----------------------------------+-------------------------------------+
+| Clock-path slew (14.2)            | 70 ps at every tree pin, both modes |
++-----------------------------------+-------------------------------------+
+
+The north budget of 334 ps is the limits' figure, 1 ps above half the
+period. At 666 ps the slew limit is still about a tenth of the period, and
+the high phase of 333 ps leaves the pulse width checks their margin.
+
+19.3 Changes
+------------
+
+The first layout of revision D's RTL with these constraints, in revision
+D's flow and settings, missed setup at global route by 24.0 ps on 292
+endpoints (runs, record 24). Its worst paths fell into three groups. The
+enables of the stage clock gates in the input stage and the parser lost the
+depth of the tree behind each gate, up to 270 ps at SS, since a gate is
+clocked that much ahead of its registers, and the RVT gate asks for 64 ps of
+enable setup there. The hold bank write bus and the editor's field sums lost
+about 35 ps each to the 5% derate on 340 ps of tree below the common point.
+The context loop missed by 11 ps. Every change below is in synthesis or
+layout, and none touches the RTL.
+
++--------------------------------------------+------------------------------------------+
+| Change                                     | Cause it addresses                       |
++============================================+==========================================+
+| Clock tree buffers in SLVT                 | Insertion at the port registers fell     |
+| (``BUFx4f`` to ``BUFx12f``)                | from 339 to 243 ps at SS, which cuts the |
+|                                            | derated tree on every path and the tree  |
+|                                            | behind each gate                         |
++--------------------------------------------+------------------------------------------+
+| The 56 instantiated ``ICGx1`` gates in     | Enable setup at SS of 34 to 44 ps in     |
+| SLVT, swapped at the floorplan             | place of 57 to 66 ps (kit tables, 5 to   |
+|                                            | 40 ps slews)                             |
++--------------------------------------------+------------------------------------------+
+| A synthesis margin of 120 ps on the gate   | Synthesis times gates with ideal clocks, |
+| enables                                    | so it built the ready chains into the    |
+|                                            | gates for the registers' clock           |
++--------------------------------------------+------------------------------------------+
+| Scan chains that follow the clock gates    | Hold buffers on scan inputs between      |
+|                                            | gated branches; the buffers at the tree  |
+|                                            | stage fell from 12,799 to 3,625          |
++--------------------------------------------+------------------------------------------+
+
+The RAM port gates (``ICGx4``) stay in LVT, since their enables had room.
+The floorplan, macro places, power grid, pins and the clock-path slew limit
+are revision D's. The SLVT share rises from 14.2% to 17.2% of cells, within
+the limit of 25%.
+
+19.4 Verification
+-----------------
+
+The bench is revision D's with its case files, run at the period of 666 ps
+that the copy's design file gives. Both copies, run with the port trace top
+at 666 ps (``make reve-ports``), agree in every cycle of every run at both
+SLOTS values, ``tx_data`` while ``tx_valid`` is low included. This covers
+the runs' inputs and no others. Since the RTL is revision D's, file for
+file, revision D's coverage and mutant figures stand for revision E (runs,
+record 22). Revision E's routed netlist is proved equal to its RTL, and its
+sign-off judges the drop-in with a [frozen] table that starts from revision
+D's routed DEF and keeps its pins, pin order and outline.
+
+At 666 ps three more runs of the bench fail than at 709 ps, on both copies
+alike. The registers run sweeps a core reset over each core cycle of a
+register crossing, so at the shorter period it issues more resets than the
+bench's table of 64 holds, and the bench stops. In the resets run the front
+fills while the back end stalls, and the backlog term lowers ``rx_ready`` one
+cycle after a cycle without a transfer. Interface 3.1 allows that, since the
+unit may not be able to take a segment, but the bench allows the term only
+behind a transfer. In the taken run a core reset falls while a release
+is on ``tx_data``. The unit drops ``tx_valid`` at the next edge, as the
+interface requires during a core reset, and the bench judges that granted
+cycle before it notes the reset. Both runs fail at 690 ps as well and pass
+at 709 ps, where their resets fall at other phases of the core clock. The
+runs stand as listed misses of revision E.

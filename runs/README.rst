@@ -113,6 +113,18 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 23 | release, revision D  | d7ced52    | sign-off       | +28.2  | +5.1  |          | 0          | 59.8%  | 99,335 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 24 | rev. E, first run    | pre-commit | placement      | -62.1  |       |          |            | 56.2%  | 80,895 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 24 | rev. E, first run    | pre-commit | global route   | -24.0  | +6.0  | 7 (0)    |            | 59.9%  | 100,367|
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 24 | rev. E, gate in RTL  | pre-commit | detailed route | +23.7  | +4.1  | 2 (0)    | 0          |        |        |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 24 | rev. E, slew aim 40  | pre-commit | global route   | +14.1  | +5.1  | 3 (0)    |            |        | 89,050 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 24 | revision E           | 79b2a1a    | detailed route | +12.1  | +5.4  | 0 (0)    | 0          | 58.0%  | 89,245 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 24 | revision E           | 79b2a1a    | sign-off, FAIL | +22.4  | +5.1  |          | 0          | 58.0%  | 89,245 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -178,6 +190,14 @@ The bench runs on the RTL are listed below.
 |    | copy 1               |            | events to the second parser copy; every run of A to  |
 |    |                      |            | D as before; catches that copy's message type flag   |
 +----+----------------------+------------+------------------------------------------------------+
+| 24 | port traces, D and E | 79b2a1a    | both copies at 666 ps equal in every cycle of every  |
+|    | at 666 ps            |            | run at SLOTS 2 and 1, idle tx_data included; 6 of 12 |
+|    |                      |            | and 5 of 11 runs pass on both                        |
++----+----------------------+------------+------------------------------------------------------+
+| 24 | bench at other clock | 79b2a1a    | registers fails at 650 to 690 ps (table of 64 core   |
+|    | periods, revision E  |            | resets); resets passes at 650, taken at 650 and 665; |
+|    |                      |            | all three pass at 709 ps                             |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,
@@ -186,7 +206,7 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
 14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
 17-release-1.0.1, 18-release-1.1, 19-revd-first-layout,
-20-revd-parser-gates, 21-release-1.2-candidate and
-22-revd-coverage-and-mutants and 23-release-1.2. In the ECO rows, a partial sign-off ran only the checks
+20-revd-parser-gates, 21-release-1.2-candidate,
+22-revd-coverage-and-mutants, 23-release-1.2 and 24-reve-closure. In the ECO rows, a partial sign-off ran only the checks
 that its record names, and the cells are counted with taps from the stage's
 report.

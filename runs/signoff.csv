@@ -59,3 +59,18 @@ tsu_revd,setup_slack_ns,0.028245
 tsu_revd,synth_cells,70673
 tsu_revd,timed_endpoints,72612
 tsu_revd,wire_length_um,1.03766e+06
+tsu_reve,bench_latency_cycles,15
+tsu_reve,bench_traffic_gbps,500.4
+tsu_reve,cell_area_um2,13477
+tsu_reve,core_area_um2,40804.2
+tsu_reve,die_area_um2,42605.6
+tsu_reve,excepted_endpoints,1790
+tsu_reve,exceptions,25
+tsu_reve,hold_slack_ns,0.005112
+tsu_reve,max_delays_ns,0.666
+tsu_reve,period_ns,0.666
+tsu_reve,power_mw,122.533
+tsu_reve,setup_slack_ns,0.022353
+tsu_reve,synth_cells,71182
+tsu_reve,timed_endpoints,72660
+tsu_reve,wire_length_um,1.08109e+06

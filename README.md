@@ -27,6 +27,17 @@ adds revision D, its coverage and mutants on the passing runs (record 22),
 and the sorted register comparison that keeps revisions B and C on release
 1.1's layouts. Release 1.1 (e3df5ba, record 18) is the one before.
 
+Revision E, revision D's RTL timed at 1.5 GHz (666 ps, specification 19),
+is laid out with SLVT clock buffers and stage gates, gate-ordered scan
+chains and a synthesis margin on the gate enables, in revision D's outline
+and pins (runs/, record 24). Its whole sign-off in the working checkout,
+before a release, passed every layout, timing, power and equivalence check
+with setup +22.4 ps and hold +5.1 ps (revision D: +28.2 and +5.1 ps at
+709 ps), and ended SIGNOFF FAIL on the bench: six runs fail at 666 ps, the
+three latency misses of revision D and three more that the bench cannot
+follow at this clock (registers, resets, taken), whose rows signoff/pending
+gained during that run. It is not yet part of a release.
+
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
 eight 64-bit words a cycle from the receive framer, checks each burst's CRC24,
@@ -62,29 +73,31 @@ The figures come from one `make signoff` of the four revisions on a clean
 checkout of the release commit d7ced52 (runs/, record 23), equal for
 revisions A, B and C to release 1.1's (record 18) and for revision D to the
 candidate run's (record 21), unless the last column names another run.
+Revision E's come from its whole sign-off in the working checkout (record
+24), whose figures stand in runs/signoff.csv.
 
-| Target | Limit | Revision A | Revision B | Revision C | Revision D | Source |
-|---|---|---|---|---|---|---|
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +21.4 ps (func, SS) | +19.4 ps (func, SS) | +19.4 ps (func, SS) | +28.2 ps (func, SS) | sign-off |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.1 ps (func, FF) | sign-off |
-| Skew at port registers, clk | 5% of the period (35.5 ps) | 17.5 ps at SS | 17.5 ps at SS | 17.5 ps at SS | 12.0 ps at SS | sign-off |
-| Clock slew at register and macro clock pins, TT | 60 ps | 35.0 ps | 35.0 ps | 35.0 ps | 36.5 ps | sign-off |
-| Clock slew at every tree pin, each mode and corner | 70 ps (specification 14.2) | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 64.6 ps at SS, 0 pins over | own check |
-| Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.16% VDD, 1.45% VSS | sign-off, estimate (typical RAM view) |
-| Power, workload run, TT | revision D: 119.8 mW (goal) | 133.2 mW | 133.1 mW | 133.1 mW (133.07) | 118.74 mW | sign-off, estimate (typical RAM view) |
-| Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | sign-off |
-| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | same as revision B | same as revision C | sign-off, open; runs/ record 15 |
-| 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | same | 641.8 Gb/s (runs/ record 20) | bench of e350578, runs/ record 09 |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
-| Utilization | 60% | 59.3% | 59.3% | 59.3% | 59.8% | own check |
-| SLVT share | <= 25% | 3.8% | 3.9% | 3.9% | 14.2% | own check |
-| Outline | 42,606 um2 at 1.5:1 | 168.588 x 252.72 um, 42,606 um2 (1.499:1) | same | same | same | sign-off goals |
-| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | 70,411 synthesized, 96,464 placed | 70,839 synthesized, 99,335 placed | sign-off (`synth_cells`, placed cells), flow |
-| ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | 0 (1 spare renamed, 26 nets rerouted) | laid out afresh | own check, sign-off frozen |
-| ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | 1 of 1, spare flop in chain 5 | laid out afresh | own check |
-| Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | proved (sign-off, 17,241 of 17,241 registers) | proved (sign-off, 17,241 of 17,241; `make revd-equivalence`) | sign-off, own check |
-| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18; make revd-function-passing at 2416c7b, record 22 |
-| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | 28 of 30, 19 of 20; 208 on the patched lines, 160 caught, 48 survivors (record 22) | the same runs, and make eco-, revc- and revd-logic-mutants |
+| Target | Limit | Revision A | Revision B | Revision C | Revision D | Revision E (666 ps) | Source |
+|---|---|---|---|---|---|---|---|
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +21.4 ps (func, SS) | +19.4 ps (func, SS) | +19.4 ps (func, SS) | +28.2 ps (func, SS) | +22.4 ps (func, SS) | sign-off |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.1 ps (func, FF) | +5.1 ps (func, FF) | sign-off |
+| Skew at port registers, clk | 5% of the period (35.5 ps) | 17.5 ps at SS | 17.5 ps at SS | 17.5 ps at SS | 12.0 ps at SS | 18.8 ps (limit 33.3 ps) | sign-off |
+| Clock slew at register and macro clock pins, TT | 60 ps | 35.0 ps | 35.0 ps | 35.0 ps | 36.5 ps | 35.9 ps | sign-off |
+| Clock slew at every tree pin, each mode and corner | 70 ps (specification 14.2) | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 64.6 ps at SS, 0 pins over | 56.4 ps at SS, 0 pins over | own check |
+| Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.16% VDD, 1.45% VSS | 1.37% VDD, 1.71% VSS | sign-off, estimate (typical RAM view) |
+| Power, workload run, TT | revision D: 119.8 mW (goal) | 133.2 mW | 133.1 mW | 133.1 mW (133.07) | 118.74 mW | 122.53 mW at 1.5 GHz (81.6 pJ a cycle, against revision D's 84.2) | sign-off, estimate (typical RAM view) |
+| Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | 500.4 Gb/s at threshold 0 | sign-off |
+| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | same as revision B | same as revision C | 15 in the workload and edge runs; 19 and 20 under stacked releases, as revision D | sign-off, open; runs/ record 15 |
+| 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | same | 641.8 Gb/s (runs/ record 20) | not run | bench of e350578, runs/ record 09 |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
+| Utilization | 60% | 59.3% | 59.3% | 59.3% | 59.8% | 58.0% | own check |
+| SLVT share | <= 25% | 3.8% | 3.9% | 3.9% | 14.2% | 17.2% | own check |
+| Outline | 42,606 um2 at 1.5:1 | 168.588 x 252.72 um, 42,606 um2 (1.499:1) | same | same | same | same | sign-off goals |
+| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | 70,411 synthesized, 96,464 placed | 70,839 synthesized, 99,335 placed | 71,182 synthesized, 89,245 placed | sign-off (`synth_cells`, placed cells), flow |
+| ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | 0 (1 spare renamed, 26 nets rerouted) | laid out afresh | laid out afresh | own check, sign-off frozen |
+| ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | 1 of 1, spare flop in chain 5 | laid out afresh | laid out afresh | own check |
+| Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | proved (sign-off, 17,241 of 17,241 registers) | proved (sign-off, 17,241 of 17,241; `make revd-equivalence`) | proved (sign-off, 6 of 6 items; `make reve-equivalence`) | sign-off, own check |
+| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | revision D's RTL file for file: revision D's figures stand | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18; make revd-function-passing at 2416c7b, record 22 |
+| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | 28 of 30, 19 of 20; 208 on the patched lines, 160 caught, 48 survivors (record 22) | revision D's RTL file for file: revision D's figures stand | the same runs, and make eco-, revc- and revd-logic-mutants |
 
 ## What is closed and what is open
 
@@ -139,6 +152,15 @@ Closed:
   D's port traces equal to revision C's (`make revd-ports`, runs/ record 20),
   and revision D's whole sign-off ending SIGNOFF OPEN with the goal passed
   (record 21);
+* revision E: specification 19, interface 11, integration notes 11, review
+  rows R56 to R63, constraints whose period, budgets and bounds come from
+  named values, the first run's worst paths grouped by structure and each
+  cause addressed, the layout at 666 ps with setup and hold met in its
+  sign-off, its own checks (tree slew 56.4 ps at SS, port skew 15.0 ps
+  against 33.3 ps), equivalence, views read at 666 ps, the frozen check
+  against revision D's DEF, and port traces equal to revision D's in every
+  cycle of every run at both SLOTS values (`make reve-ports`, runs/ record
+  24);
 * CI in about 17 minutes on a clean clone (26 steps on d7ced52), revision
   D's flow, power report and port traces included;
 * release 1.1 judged by one `make signoff` of all three revisions (runs/
@@ -192,6 +214,17 @@ Open, each listed in signoff/pending with its figure:
   runs), listed in signoff/pending.
 * Revision D keeps revision C's latency misses (context, pairs and stacked
   runs), listed in signoff/pending.
+* Revision E keeps them at 666 ps (331, 25 and 718 late bursts), and three
+  more runs fail at this clock on revision D's RTL and bench, each traced
+  to the bench: the registers run outgrows its table of 64 core resets, the
+  resets run meets a backlog low cycle of `rx_ready` that the bench accepts
+  only behind a transfer, and the taken run a core reset that the bench
+  judges a cycle late (specification 19.4). The bench is locked, so these
+  stand as listed misses, on the RTL and on both netlists. Revision E's
+  coverage and mutants stand on revision D's figures, since its RTL is
+  revision D's file for file.
+* Release 1.3, one `make` and `make signoff` of the five revisions on a
+  fresh checkout, has not been run.
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
 
@@ -239,7 +272,7 @@ inputs' content, so a fresh checkout redoes only what changed.
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks (the test command; `.ci/run` calls it) |
-| `make` | the four revisions to GDS, their hand-off views and the bump feed points |
+| `make` | the five revisions to GDS, their hand-off views and the bump feed points |
 | `make synth` | `build/tsu/synth.v` |
 | `make floorplan`, `place`, `cts`, `groute`, `route` | stage databases, DEF and netlists in `build/tsu/` |
 | `make final` | `build/tsu/6_final.{odb,def,v,gds}` |
@@ -247,16 +280,19 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make eco`, `make eco-views`, `make eco-views-read` | revision B in `build/eco/` and its views |
 | `make revc`, `make revc-views`, `make revc-views-read` | revision C in `build/revc/` and its views |
 | `make revd`, `make revd-views`, `make revd-views-read` | revision D laid out afresh in `build/revd/` and its views |
-| `make own-checks`, `make eco-checks`, `make revc-checks`, `make revd-checks` | the project's own checks of each revision |
-| `make signoff` | the four revisions rebuilt, their own checks and the four sign-off runs, one at a time |
+| `make reve`, `make reve-views`, `make reve-views-read` | revision E at 666 ps in `build/reve/` and its views, read at 666 ps |
+| `make own-checks`, `make eco-checks`, `make revc-checks`, `make revd-checks`, `make reve-checks` | the project's own checks of each revision |
+| `make signoff` | the five revisions rebuilt, their own checks and the five sign-off runs, one at a time |
 | `make function-passing` | coverage and mutants on the runs that pass, for the record |
 | `make eco-function-passing`, `make revc-function-passing` | the same for revisions B and C on their patched copies |
 | `make eco-logic-mutants`, `make revc-logic-mutants`, `make revd-logic-mutants` | mutants drawn in each module that the patches change, listing those on the added lines |
 | `make revd-function-passing` | coverage and mutants of revision D on its passing runs |
 | `make revd-probes` | hand-written mutants of revision D's copy, one for each class of survivor, run on every bench run |
 | `make bench`, `make bench-slots1`, `make bench-slots2` | the bench in the simulator, at the header's SLOTS or the one named |
-| `make revc-bench`, `make revd-bench` | revision C's or D's bench on its patched copy, `build/revc/src` or `build/revd/src` |
+| `make revc-bench`, `make revd-bench`, `make reve-bench` | revision C's, D's or E's bench on its patched copy, E's at 666 ps |
 | `make revd-ports` | revision C's and D's benches with port traces, compared cycle by cycle at SLOTS 2 and 1 |
+| `make reve-ports` | revision D's and E's benches with port traces at 666 ps, compared in every cycle at SLOTS 2 and 1 |
+| `make reve-worst-paths WORST_STAGE=5_groute`, `make reve-structure-slack` | revision E's worst setup endpoints of a stage by structure, and the slack of each risk structure on its final layout |
 | `make revd-activity`, `make revd-power POWER_STAGE=5_groute` | the workload run's activity on revision D's RTL, and the flow's power report of a stage with it |
 | `make equivalence` | the routed netlist proved equal to the RTL |
 | `make layout-picture`, `make floorplan-picture` | `runs/layout.png`, `doc/floorplan.png` |
@@ -267,7 +303,9 @@ value, revision A's flow from synthesis to GDS with `signoff run --early` on
 the placed design, equivalence of the routed netlist, the own checks,
 `signoff run --only lock,design,bench,coverage,mutants`, and revision D's
 flow in the same way with its equivalence, floorplan and scan checks, its
-power report and its port traces. On a clean clone of the release commit
+power report and its port traces, and revision E's flow with its
+equivalence, floorplan, scan and clock checks and its port traces against
+revision D's. On a clean clone of the release commit
 d7ced52 it took 16 minutes 54 seconds on this machine with 8 threads and
 passed all 26 steps. The release commit e3df5ba, without revision D, took
 12 minutes and passed 14.
