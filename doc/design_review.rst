@@ -413,10 +413,10 @@ final layout at SS (runs, record 24) unless a sign-off is named.
 |     |          | ps from a context RAM read to the pair      |                                             |                                 |
 |     |          | results.                                    |                                             |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R57 | serious  | The editor copies' field sums cross the     | The SLVT tree, which takes about 35 ps of   | revision E sign-off: slack;     |
-|     |          | middle band to S8 and S9 in 13 to 22        | derated tree off these paths (specification | record 24: +29.3 ps at SS       |
-|     |          | levels; the first layout missed by 19.9 ps  | 19.3).                                      |                                 |
-|     |          | at global route.                            |                                             |                                 |
+| R57 | serious  | The editor copies' field sums cross the     | The SLVT tree, which shortens the derated   | revision E sign-off: slack;     |
+|     |          | middle band to S8 and S9 in 13 to 22        | tree below the common point and the skew    | record 24: +29.3 ps at SS       |
+|     |          | levels; the first layout missed by 19.9 ps  | between gated and free branches             |                                 |
+|     |          | at global route.                            | (specification 19.3).                       |                                 |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
 | R58 | serious  | The hold banks' write bus fans from S7 to   | The SLVT tree; the write data stays gated   | revision E sign-off: slack;     |
 |     |          | 32 RAMs, and their read bus returns to S9;  | as in revision D (specification 18.3,       | record 24: write +12.1 ps, read |

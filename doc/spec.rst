@@ -2365,7 +2365,7 @@ file. The values are below.
 +-----------------------------------+------------------+------------------+
 | Crossings and reset inputs        | 709 ps           | 666 ps           |
 +-----------------------------------+------------------+------------------+
-| Port register skew (5%)           | 35.4 ps          | 33.3 ps          |
+| Port register skew (5%)           | 35.5 ps          | 33.3 ps          |
 +-----------------------------------+------------------+------------------+
 | AHB-Lite, ``hclk``, scan shift    | 900 ps of 2 ns, 100 MHz             |
 +-----------------------------------+-------------------------------------+
@@ -2384,10 +2384,12 @@ D's flow and settings, missed setup at global route by 24.0 ps on 292
 endpoints (runs, record 24). Its worst paths fell into three groups. The
 enables of the stage clock gates in the input stage and the parser lost the
 depth of the tree behind each gate, up to 270 ps at SS, since a gate is
-clocked that much ahead of its registers, and the RVT gate asks for 64 ps of
-enable setup there. The hold bank write bus and the editor's field sums lost
-about 35 ps each to the 5% derate on 340 ps of tree below the common point.
-The context loop missed by 11 ps. Every change below is in synthesis or
+clocked that much ahead of its registers, and the RVT gate asks for about
+68 ps of enable setup there. On the hold bank write bus and the editor's
+field sums the capture clock came 50 to 65 ps ahead of the launch clock,
+about 20 ps of it from the 5% derates on a tree of 340 ps below the common
+point and the rest from skew between the gated launch branches and the
+capture branches. The context loop missed by 11 ps. Every change below is in synthesis or
 layout, and none touches the RTL.
 
 +--------------------------------------------+------------------------------------------+
@@ -2399,7 +2401,7 @@ layout, and none touches the RTL.
 |                                            | behind each gate                         |
 +--------------------------------------------+------------------------------------------+
 | The 56 instantiated ``ICGx1`` gates in     | Enable setup at SS of 34 to 44 ps in     |
-| SLVT, swapped at the floorplan             | place of 57 to 66 ps (kit tables, 5 to   |
+| SLVT, swapped at the floorplan             | place of 55 to 71 ps (kit tables, 5 to   |
 |                                            | 40 ps slews)                             |
 +--------------------------------------------+------------------------------------------+
 | A synthesis margin of 120 ps on the gate   | Synthesis times gates with ideal clocks, |

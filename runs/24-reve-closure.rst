@@ -66,10 +66,11 @@ A stage gate stands high in the tree, so its clock arrives ahead of its
 registers' by the tree behind it, and its enable has that much less time.
 The gates were clocked from 111 to 324 ps at SS, the flip-flops from 358
 to 377 ps (5th to 95th percentile). The RVT gate then asks for 64 to 68 ps
-of enable setup. On the register paths the tree's depth cost time through
-the derates: with 339 ps of insertion at the port registers, the launch
-clock is late by 5% and the capture clock early by 5% below the common
-point, about 35 ps on the write bus and field sum paths.
+of enable setup. On the register paths the capture clock came 50 to 65 ps
+ahead of the launch clock. With 339 ps of insertion at the port registers,
+the 5% derates below the common point took about 34 ps of that, of which
+the common path's pessimism removal gave back 13 ps, and the rest was skew
+between the gated launch branches and the capture branches.
 
 2 Changes
 =========

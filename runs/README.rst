@@ -125,6 +125,16 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 24 | revision E           | 79b2a1a    | sign-off, FAIL | +22.4  | +5.1  |          | 0          | 58.0%  | 89,245 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 25 | release, revision A  | 5a86826    | sign-off       | +21.4  | +5.4  |          | 0          | 59.3%  | 96,415 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 25 | release, revision B  | 5a86826    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 25 | release, revision C  | 5a86826    | sign-off       | +19.4  | +5.4  |          | 0          | 59.3%  | 96,464 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 25 | release, revision D  | 5a86826    | sign-off       | +28.2  | +5.1  |          | 0          | 59.8%  | 99,335 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 25 | release, revision E  | 5a86826    | sign-off       | +22.4  | +5.1  |          | 0          | 58.0%  | 89,245 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -207,6 +217,7 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
 17-release-1.0.1, 18-release-1.1, 19-revd-first-layout,
 20-revd-parser-gates, 21-release-1.2-candidate,
-22-revd-coverage-and-mutants, 23-release-1.2 and 24-reve-closure. In the ECO rows, a partial sign-off ran only the checks
+22-revd-coverage-and-mutants, 23-release-1.2, 24-reve-closure and
+25-release-1.3. In the ECO rows, a partial sign-off ran only the checks
 that its record names, and the cells are counted with taps from the stage's
 report.

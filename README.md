@@ -1,42 +1,35 @@
 # Tabora-TSU
 
-**Release 1.2 is commit d7ced52.** CI passed on a clean clone of it (26 of
-26 steps in 16 minutes 54 seconds). On a fresh checkout of it with an empty
-build folder, `make` built the four revisions, whose revision A, B and C
-final DEF and GDS are byte for byte release 1.1's, and one `make signoff`
-in the same checkout then gave (runs/, record 23):
+**Release 1.3 is commit 5a86826.** CI passed on a clean clone of it (38 of
+38 steps in 26 minutes 41 seconds). On a fresh checkout of it with an empty
+build folder, `make` built the five revisions, whose revision A, B, C and D
+final DEF and GDS are byte for byte release 1.2's, and one `make signoff`
+in the same checkout then gave (runs/, record 25):
 
 ```
 SIGNOFF OPEN tsu (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
 SIGNOFF OPEN tsu_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, equiv; not applicable: antenna, levels, faults
 SIGNOFF OPEN tsu_revc (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
 SIGNOFF OPEN tsu_revd (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+SIGNOFF OPEN tsu_reve (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
 ```
 
-Revision D, revision C's function laid out afresh with clock gates
-(specification 18), draws **118.74 mW** in the workload run against
-revision C's **133.07 mW** in the same run, 10.8% less and within its goal
-of 119.8 mW. No revision is signed off. What is open is what signoff/pending
-lists: the latency bound under stacked releases in the context and pairs
-runs of every revision and the stacked run of revisions B, C and D, on the
-RTL and on both netlists (bench and gatesim); coverage and mutants of every
-revision, which sign-off measures only when every run passes; revision B's
-one undecided CRC24 register in its equivalence check, a fault of the tool;
-and, at SLOTS = 1, the forms, context, pairs and edge runs. The release
-adds revision D, its coverage and mutants on the passing runs (record 22),
-and the sorted register comparison that keeps revisions B and C on release
-1.1's layouts. Release 1.1 (e3df5ba, record 18) is the one before.
-
-Revision E, revision D's RTL timed at 1.5 GHz (666 ps, specification 19),
-is laid out with SLVT clock buffers and stage gates, gate-ordered scan
-chains and a synthesis margin on the gate enables, in revision D's outline
-and pins (runs/, record 24). Its whole sign-off in the working checkout,
-before a release, passed every layout, timing, power and equivalence check
-with setup +22.4 ps and hold +5.1 ps (revision D: +28.2 and +5.1 ps at
-709 ps), and ended SIGNOFF FAIL on the bench: six runs fail at 666 ps, the
-three latency misses of revision D and three more that the bench cannot
-follow at this clock (registers, resets, taken), whose rows signoff/pending
-gained during that run. It is not yet part of a release.
+Revision E, revision D's RTL at a core clock of **666 ps (1.5 GHz)**
+(specification 19), meets setup with **+22.4 ps** and hold with **+5.1 ps**
+in its sign-off, against revision D's **+28.2 ps** and **+5.1 ps** at
+**709 ps**. It is a drop-in part for revision D, with the same pins, pin
+order, outline and port behaviour in every core cycle, and draws
+122.53 mW at 1.5 GHz, 81.6 pJ a cycle against revision D's 84.2 pJ
+(118.74 mW at 1.41 GHz). No revision is signed off. What is open is what
+signoff/pending lists: the latency bound under stacked releases in the
+context and pairs runs of every revision and the stacked run of revisions
+B to E, on the RTL and on both netlists (bench and gatesim); revision E's
+registers, resets and taken runs, which fail at 666 ps on causes traced to
+the locked bench, on the RTL and both netlists; coverage and mutants of
+every revision, which sign-off measures only when every run passes;
+revision B's one undecided CRC24 register in its equivalence check, a
+fault of the tool; and, at SLOTS = 1, the forms, context, pairs and edge
+runs. Release 1.2 (d7ced52, record 23) is the one before.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -69,12 +62,10 @@ outline of the specification, section 15.
 
 ## Targets and results
 
-The figures come from one `make signoff` of the four revisions on a clean
-checkout of the release commit d7ced52 (runs/, record 23), equal for
-revisions A, B and C to release 1.1's (record 18) and for revision D to the
-candidate run's (record 21), unless the last column names another run.
-Revision E's come from its whole sign-off in the working checkout (record
-24), whose figures stand in runs/signoff.csv.
+The figures come from one `make signoff` of the five revisions on a clean
+checkout of the release commit 5a86826 (runs/, record 25), equal for
+revisions A to D to release 1.2's (record 23) and for revision E to its
+working run's (record 24), unless the last column names another run.
 
 | Target | Limit | Revision A | Revision B | Revision C | Revision D | Revision E (666 ps) | Source |
 |---|---|---|---|---|---|---|---|
@@ -161,12 +152,14 @@ Closed:
   against revision D's DEF, and port traces equal to revision D's in every
   cycle of every run at both SLOTS values (`make reve-ports`, runs/ record
   24);
-* CI in about 17 minutes on a clean clone (26 steps on d7ced52), revision
-  D's flow, power report and port traces included;
+* CI in about 27 minutes on a clean clone (38 steps on 5a86826), revision
+  D's and revision E's flows, checks and port traces included;
 * release 1.1 judged by one `make signoff` of all three revisions (runs/
-  record 18), and release 1.2 by one `make` and one `make signoff` of all
+  record 18), release 1.2 by one `make` and one `make signoff` of all
   four on a fresh checkout, revisions A to C on release 1.1's layouts and
-  every revision SIGNOFF OPEN (record 23).
+  every revision SIGNOFF OPEN (record 23), and release 1.3 the same way for
+  all five, revisions A to D on release 1.2's layouts and every revision
+  SIGNOFF OPEN (record 25).
 
 Open, each listed in signoff/pending with its figure:
 
@@ -223,8 +216,7 @@ Open, each listed in signoff/pending with its figure:
   stand as listed misses, on the RTL and on both netlists. Revision E's
   coverage and mutants stand on revision D's figures, since its RTL is
   revision D's file for file.
-* Release 1.3, one `make` and `make signoff` of the five revisions on a
-  fresh checkout, has not been run.
+
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
 
@@ -252,6 +244,11 @@ Known weak points:
 * The revision B bench accepts a low `rx_ready` that follows a transfer, a
   revision A low cycle, or idle ready cycles after one, outside the stretches
   that its cases mark as below capacity.
+* Revision E runs the locked bench, written for 709 ps, at 666 ps. Three
+  of its runs fail there on the bench's own bookkeeping, traced in dumps,
+  and its coverage and mutants were not measured at 666 ps; they stand on
+  revision D's, since the RTL is the same. Its equality with revision D at
+  the ports rests on the same RTL and on the port traces at 666 ps.
 * The sign-off's mutant draw runs at the header's SLOTS = 2 on the passing
   runs only. Two states that revision D's gates depend on are reached there
   by no passing run: a parser copy's record queue two deep (only the context
@@ -305,12 +302,12 @@ the placed design, equivalence of the routed netlist, the own checks,
 flow in the same way with its equivalence, floorplan and scan checks, its
 power report and its port traces, and revision E's flow with its
 equivalence, floorplan, scan and clock checks and its port traces against
-revision D's. On a clean clone of the release commit
-d7ced52 it took 16 minutes 54 seconds on this machine with 8 threads and
-passed all 26 steps. The release commit e3df5ba, without revision D, took
-12 minutes and passed 14.
+revision D's. On a clean clone of the release commit 5a86826 it took 26
+minutes 41 seconds on this machine with 8 threads and passed all 38 steps.
+Release 1.2's commit d7ced52, without revision E, took 16 minutes 54 seconds
+and passed 26.
 
-On 8 threads, release 1.2's `make` of the four revisions took 12 minutes on
-an empty build folder, and `make signoff` after it 2 hours 23 minutes, of
-which each revision's sign-off took 32 to 35 minutes; the memory in use
-peaked at about 26 GB (runs/ record 23).
+On 8 threads, release 1.3's `make` of the five revisions took 16 minutes on
+an empty build folder, and `make signoff` after it 3 hours 1 minute, of
+which each revision's sign-off took 30 to 37 minutes; the memory in use
+peaked at about 26 GB (runs/ record 25).
