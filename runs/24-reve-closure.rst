@@ -226,7 +226,7 @@ interface (3.1) allows. In the taken run ``rst_n`` fell in cycle 17,842 with
 release 271 on ``tx_data``; the unit dropped ``tx_valid`` at the next edge,
 and the bench judged that granted cycle before it noted the reset.
 
-Revisions A to D, rebuilt in the same checkout after the shared scripts
+Revisions A to D, rebuilt in the same checkout after the common layout scripts
 gained revision E's options, gave final DEF and GDS byte for byte equal to
 release 1.2's.
 
