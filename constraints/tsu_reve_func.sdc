@@ -180,7 +180,11 @@ set_false_path -hold                              -from $core_hold -to [get_cloc
 # Reset inputs
 # ----------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and reach only the clear pins of
-# their synchronizers, so they get a one-period bound and no hold check.
+# Both resets are asserted asynchronously. The bound and the missing hold
+# check cover the paths from the pins to the clear pins of their
+# synchronizers. The assertion also reaches the synchronous reset input of
+# every register of the domain through the synchronizer's clear-to-output
+# arc, which is not timed, so registers can take it at different edges. The
+# release leaves the synchronizer at a clock edge and is timed as any path.
 set_max_delay $crossing_max -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
