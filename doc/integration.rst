@@ -169,19 +169,20 @@ estimate at SS and FF, because the RAM timing view is typical only
 3.3 Framer traffic
 ------------------
 
-The latency bound of 15 cycles (Tabora-TSU interface, section 3.3) holds
-only where the framer side keeps the traffic within the two conditions
-below, which section 14.3 of the Tabora-TSU specification derives. A pair's
-second burst is the next burst of a channel whose last burst the unit held,
-and a burst is held where an IPv6 event message's correctionField or
-checksum trailer continues into the channel's next burst.
+The latency bound of 15 cycles (Tabora-TSU interface, section 3.3) needs
+the framer side to keep the traffic within the two conditions below, which
+section 14.3 of the Tabora-TSU specification derives. The conditions do not
+assure the bound, and interface 3.3 lists the cases in which traffic that
+meets both still exceeds it. A pair's second burst is the next burst of a
+channel whose last burst the unit held, and a burst is held where an IPv6
+event message's correctionField or checksum trailer continues into the
+channel's next burst.
 
 +----------------+------------------------------------------------------------+
 | Condition      | What the framer side provides                              |
 +================+============================================================+
-| Release cost   | held bursts of at most 15 data words, or of 16 to 22 only  |
-|                | at the control word positions that the specification       |
-|                | gives, so that a release costs 3 cycles at most            |
+| Release cost   | held bursts of at most 15 data words, so that a release    |
+|                | costs 3 cycles at most                                     |
 +----------------+------------------------------------------------------------+
 | Pair spacing   | the control word that opens a pair's second burst is       |
 |                | transferred 7 cycles or more after the one that opened the |
@@ -189,9 +190,9 @@ checksum trailer continues into the channel's next burst.
 |                | word positions at the full rate)                           |
 +----------------+------------------------------------------------------------+
 
-The bench's edge run sends traffic at these limits, at the full rate and
-with idle cycles, and passes with a largest latency of 15 cycles. With the
-pairs 6 cycles apart it failed at 18 cycles.
+The bench's edge run sends pairs at the spacing limit, at the full rate and
+with idle cycles, and passes in the SLOTS = 2 build with a largest latency
+of 15 cycles. With the pairs 6 cycles apart it failed at 18 cycles.
 
 Where the framer side cannot keep to these conditions, revision B's
 HELD_THRESHOLD is the alternative. Written to 0, it makes every release
@@ -201,8 +202,8 @@ cycles to the framer as they are spent and keeps the front from filling up,
 but it does not keep the bound for the bursts that are already in the unit
 when releases stack. In the bench's context and pairs runs the largest
 latencies stayed at 19 and 20 cycles at both values (specification,
-section 16.1). A top level that needs the bound for every burst must keep
-the framer's traffic within the conditions above.
+section 16.1). Neither the threshold nor the conditions above keep the
+bound for every burst.
 
 4 Clocks
 ========

@@ -255,19 +255,27 @@ to the east register, less every cycle from t + 2 to c in which the gearbox
 withheld a slot (``tx_ready`` low 8 cycles before), are at most 15. Waits for a
 release (section 4.3) count.
 
-The unit meets this bound where the traffic meets two conditions, derived in
-section 14.3 of the Tabora-TSU specification. Every release costs 3 cycles at
-most, which holds for held bursts of up to 15 data words, and for 16 to 22
-words only at the positions of the next burst's control word given there.
-The framer transfers the control word that opens a pair's second burst (the
-next burst of a channel whose last burst was held) 7 cycles or more after
-the one that opened the previous pair's second burst, idle cycles included.
+The unit needs the traffic to meet two conditions, derived in section 14.3
+of the Tabora-TSU specification, to keep this bound. Every release costs 3
+cycles at most, which holds for held bursts of up to 15 data words. The
+framer transfers the control word that opens a pair's second burst (the next
+burst of a channel whose last burst was held) 7 cycles or more after the one
+that opened the previous pair's second burst, idle cycles included. The
+conditions do not assure the bound. Traffic that meets both still exceeds it
+in the cases below:
+
+* a release that falls on the backlog that a gearbox pause leaves inside the
+  unit;
+* pairs whose releases start later after their second burst each time;
+* two held first bursts in one segment;
+* held bursts of 16 data words or more.
+
 A release takes launch cycles from every segment behind it inside the unit,
-so where two releases come closer, or a longer held burst is released, the
-cycles add up. Bursts behind such stacked releases took up to 20 cycles in
-the bench, which is outside the bound and listed as open. The threshold of
-revision B (section 8.3) does not change this for the bursts already in the
-unit.
+so where releases come closer, or a longer held burst is released, the
+cycles add up. The bench measures up to 19 cycles in its context run and 20
+in its pairs run in the SLOTS = 2 build, and 20 in the SLOTS = 1 build. This
+is outside the bound and listed as open. The threshold of revision B
+(section 8.3) does not change this for the bursts already in the unit.
 
 3.4 Time stamps
 ---------------

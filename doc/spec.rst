@@ -686,9 +686,10 @@ older slot in one cycle and the younger slot in the next, and the part waits
 one cycle at S7. This costs the parts behind one cycle, only where two held
 first bursts of different channels follow each other directly, and it takes
 no east port slot, because neither burst presents anything. Section 14.3
-shows that the latency bound and the throughput hold. The write address is
-the written slot's channel and the read address the releasing channel, so a
-slot can be written in a cycle in which a release reads another entry.
+counts this cycle, which can take the bursts behind past the latency bound.
+The write address is the written slot's channel and the read address the
+releasing channel, so a slot can be written in a cycle in which a release
+reads another entry.
 
 The held flags (one per channel) and the held count live with the buffer. A
 flag is set with the held burst's first part and cleared when its release
@@ -1063,11 +1064,11 @@ the earlier run of its name. Its nine runs are below.
 |            | held bursts in one segment followed by a pair, held bursts of 16   |
 |            | and 32 words whose pair opens at position 1                        |
 +------------+--------------------------------------------------------------------+
-| edge       | pairs at the limit of the latency condition of 14.3, their         |
-|            | second bursts 7 cycles apart, at the full rate and through idle    |
-|            | cycles, held bursts of 14, 15 and 22 words; then, as a second      |
-|            | part, framer gaps of 0 to 8 cycles at every segment boundary and   |
-|            | tx_ready pauses of 1 to 8 cycles                                   |
+| edge       | pairs at the spacing limit of 14.3, their second bursts 7 cycles   |
+|            | apart, at the full rate and through idle cycles, held bursts of    |
+|            | 14, 15 and 22 words; then, as a second part, framer gaps of 0 to 8 |
+|            | cycles at every segment boundary and tx_ready pauses of 1 to 8     |
+|            | cycles                                                             |
 +------------+--------------------------------------------------------------------+
 | registers  | each reset at minimum length in every cycle of a write and a       |
 |            | read crossing; then, as a second part, every register, sizes,      |
@@ -1271,14 +1272,22 @@ At SLOTS = 1 those take 17 cycles, 340 Gb/s, and ``rx_ready`` holds the framer
 to that rate. At SLOTS = 2 no segment is split, so the nine segments take
 nine cycles and the unit carries one segment a cycle, 642 Gb/s of data
 words, the framer's full rate. The rates for bursts back to back are below.
+They hold for bursts whose edits are decided within two cycles of their
+start (three at SLOTS = 1, interface 3.3). Back-to-back IPv6 event messages
+of 32 words decided in their last word carry less, about 0.66 segments a
+cycle at either value. At 709 ps that is about 477 Gb/s of word positions
+and 462 Gb/s of data words, which still meets the 450 Gb/s.
 
-+---------------------+-------------+-------------+
-| Bursts back to back | SLOTS = 1   | SLOTS = 2   |
-+=====================+=============+=============+
-| 64 bytes            | 340 Gb/s    | 642 Gb/s    |
-+---------------------+-------------+-------------+
-| 256 bytes           | 564 Gb/s    | 700 Gb/s    |
-+---------------------+-------------+-------------+
++---------------------------------------+----------------+----------------+
+| Bursts back to back                   | SLOTS = 1      | SLOTS = 2      |
++=======================================+================+================+
+| 64 bytes                              | 340 Gb/s       | 642 Gb/s       |
++---------------------------------------+----------------+----------------+
+| 256 bytes                             | 564 Gb/s       | 700 Gb/s       |
++---------------------------------------+----------------+----------------+
+| 256 bytes, IPv6 event messages        | about 462 Gb/s | about 462 Gb/s |
+| decided in their last word            |                |                |
++---------------------------------------+----------------+----------------+
 
 At SLOTS = 1 the unit therefore meets the 450 Gb/s of a 400GbE port only for
 traffic framed in bursts of about 128 bytes or more on average, and at
@@ -1314,6 +1323,11 @@ held burst of n words and p is the position of the second burst's open word.
 |                                              |             | < p           |
 +----------------------------------------------+-------------+---------------+
 
+The table holds for held bursts of 8 to 15 words. For 16 to 22 words it is
+not a bound. A release can cost one cycle more than the table gives, and
+the cost depends also on the length of the other channel's burst ahead,
+which the table leaves out.
+
 Where the burst ahead ended in an earlier segment and S7 is empty, the
 release starts from S6 and the empty cycles come off r. For held bursts of 8
 to 14 words (r = 2) the worst case is 13 + 1 + 2 = 16 cycles at SLOTS = 1
@@ -1348,20 +1362,20 @@ bursts behind a release in the hold buffer, which section 11 rejects. The
 pairs and context runs hold such cases and fail on the bound, and the miss
 stands in the pending list of the sign-off configuration. At SLOTS = 2
 (commit ea5b4d2) the workload run's largest latency is 15 cycles, and the
-pairs and context runs reach 20 and 19 cycles (runs, record 09).
+pairs and context runs reach 20 and 19 cycles (runs, record 09). At SLOTS = 1
+both reach 20 cycles.
 
-The bound is therefore a condition on the traffic. At the framer's full rate,
+The bound therefore depends on the traffic. At the framer's full rate,
 with the gearbox ready in every cycle, every release segment takes an east
 port slot that an input segment needed, so the cycles of releases that fall
 close together add up on the parts in the front, and no pipeline depth keeps
 every unheld burst within 15 cycles without backpressure. The 12-cycle path
-leaves 3 cycles. Revision A keeps the bound where the traffic meets both
-conditions below, in which c is a release's cost from the table above, r or
+leaves 3 cycles. Revision A needs the traffic to meet both conditions below
+to keep the bound, in which c is a release's cost from the table above, r or
 1 + r.
 
-* Every release costs 3 cycles at most. This holds for held bursts of 8 to 15
-  words in every position, and for 16 to 22 words only where the table gives
-  r.
+* Every release costs 3 cycles at most. The table gives this for held bursts
+  of 8 to 15 words in every position.
 * A pair's second burst arrives 7 cycles or more after the previous pair's
   second burst, idle framer cycles included. A part reaches S7 six cycles
   after it arrives. In the first cycle of a release S6 stalls and S5 fills,
@@ -1371,16 +1385,26 @@ conditions below, in which c is a release's cost from the table above, r or
   full rate this is 56 word positions between the two bursts' control words.
   A framer that sends two pairs closer must leave the missing cycles idle.
 
-The conditions rest on the argument above and on the edge run, which sends
-pairs at exactly this spacing, at the full rate and with idle cycles between
-back-to-back pairs, with held bursts of 14 and 15 words at every position of
-the second burst's control word and of 22 words at position 0. It passes
-with a largest latency of 15 cycles. The same run with the pairs 6 cycles
-apart failed at 18 cycles on 26 bursts. Neither condition is proved for
-every arrangement of the traffic. A framer that cannot keep to them can use
-revision B's threshold, which takes framer cycles for releases (16.1), but
-the threshold runs there show that this does not restore the bound for the
-bursts already in the unit.
+The conditions are needed, but they do not assure the bound. Traffic that
+meets both still exceeds 15 cycles in the cases below:
+
+* a release that falls on parts backed up by a gearbox pause (above);
+* pairs whose releases start later after their second burst each time,
+  which the spacing argument above does not cover;
+* two held first bursts in one part (above);
+* held bursts of 16 words or more.
+
+The edge run sends pairs at exactly this spacing, at the full rate and with
+idle cycles between back-to-back pairs, with held bursts of 14 and 15 words
+at every position of the second burst's control word. It also sends held
+bursts of 22 words whose second burst opens at position 0 behind another
+channel's burst. The table is not a bound there, so for these the run
+covers only the lengths of the bursts ahead that it carries. It passes at
+SLOTS = 2 with a largest latency of 15 cycles. With the pairs 6 cycles apart
+it failed at 18 cycles on 26 bursts. A framer that cannot keep to the
+conditions can use revision B's threshold, which takes framer cycles for
+releases (16.1), but the threshold runs there show that this does not
+restore the bound for the bursts already in the unit.
 
 14.4 Size
 ---------
@@ -1480,8 +1504,9 @@ absorbs those cycles and lowers ``rx_ready`` only once S0 is full (4.1).
 Revision B cannot bring a release forward. It charges the release's cycles to
 the framer as they are spent, so that the front does not fill up behind the
 releases while many entries are held. Parts that are already in the front when
-a release starts still wait for it, so the latency bound of section 14.3 holds
-for revision B as derived there, with the same conditions on the traffic.
+a release starts still wait for it, so the conditions on the traffic of
+section 14.3, and the cases in which traffic that meets them exceeds the
+bound, apply to revision B unchanged.
 
 The context and pairs runs were made again on revision B with HELD_THRESHOLD
 written before traffic, at 0, so that every release takes its framer cycles,
