@@ -136,8 +136,8 @@ use are ignored on input and zero on output.
 | 23:0    | CRC24       | check value, see 2.3                            |
 +---------+-------------+-------------------------------------------------+
 
-SOP and channel have meaning only in a burst control word. The end codes are
-listed below.
+SOP and channel have meaning only in a burst control word. An output idle
+control word carries SOP 0 and channel 0. The end codes are listed below.
 
 +------------+-------------------------------------------------------+
 | EOP_Format | Meaning                                               |
@@ -345,6 +345,8 @@ burst that holds the correctionField's last byte, or, for a held burst
 (4.3), in the channel's next burst. Otherwise the message is edited with its
 trailer unchanged and counted in TRAILER_MISSED. A trailer that applies but
 lies beyond the end of the packet is not fixed either, and counts the same way.
+With messageLength below 16, where the trailer would lie in the PTP header
+ahead of the correctionField's end, the outcome is free.
 
 4.3 Held bursts
 ---------------
@@ -353,12 +355,13 @@ A packet's first burst is held when the packet is an IPv6 event message, or
 may be one with its messageType still to come, the burst does not end the
 packet, and the burst ends before the end of the correctionField or before
 the end of an applying trailer. A burst that ends its packet is never held,
-and a packet that ends before its messageType is not an event message. A
+and a packet that ends before its versionPTP byte is not an event message. A
 trailer that would end beyond packet byte 255 is taken as ending beyond the
 burst. A held burst waits in the hold buffer, one entry for each channel.
 It is released as its own output burst directly before the channel's next
-burst, and takes its departure time then. Its edits and those of the next
-burst are made together.
+burst (where that burst is itself held, it leaves at its own release), and
+takes its departure time then. Its edits and those of the next burst are
+made together.
 
 +-------------------------------------------+---------------------------------------------+
 | The channel's next burst                  | Outcome                                     |
@@ -377,7 +380,8 @@ burst are made together.
 | (only a burst shorter than 8 words can)   |                                             |
 +-------------------------------------------+---------------------------------------------+
 | starts a new packet (SOP)                 | held burst released unedited before it,     |
-|                                           | counted in TRUNCATED                        |
+|                                           | counted in TRUNCATED, also where its        |
+|                                           | messageType was still to come               |
 +-------------------------------------------+---------------------------------------------+
 | never comes                               | held burst stays held until a core reset    |
 +-------------------------------------------+---------------------------------------------+
@@ -405,13 +409,14 @@ transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high. Every
 register lives in the core domain: the access crosses to ``clk`` and back, with
 ``hreadyout`` low meanwhile, and then ends with OKAY. An access with another
 size, and any access while the core domain is in reset, ends with a two-cycle
-ERROR response and has no effect. Reserved addresses read 0 and ignore
-writes, as do CONTROL bits 31:1. COUNTER_CLEAR reads 0. Counters add every
-event of a cycle, wrap at 2^32 and clear on a write of 1 to COUNTER_CLEAR
-bit 0. While CONTROL.EDIT is 0, no message is edited, held or counted in
-EDITED, TRUNCATED or TRAILER_MISSED. A burst held before EDIT is cleared stays
-held and is released unedited directly before its channel's next burst, which
-is unedited too, also where it starts a new packet. Neither is counted in those
+ERROR response and has no effect. Every word address that the map does not
+list is reserved. Reserved addresses read 0 and ignore writes, as do CONTROL
+bits 31:1. COUNTER_CLEAR reads 0. Counters add every event of a cycle, wrap
+at 2^32 and clear on a write of 1 to COUNTER_CLEAR bit 0. While
+CONTROL.EDIT is 0, no message is edited, held or counted in EDITED,
+TRUNCATED or TRAILER_MISSED. A burst held before EDIT is cleared stays held
+and is released unedited directly before its channel's next burst, which is
+unedited too, also where it starts a new packet. Neither is counted in those
 three counters. The held burst and its next burst take the EDIT value of one
 core cycle, so a CONTROL write never edits one of them without the other.
 
@@ -466,9 +471,10 @@ domain.
 +---------+------------------------------------------+------------------------------------------+
 | Reset   | Minimum low time                         | Effect                                   |
 +=========+==========================================+==========================================+
-| rst_n   | 10 cycles of clk and 3 cycles of hclk    | core registers, counters and CAL to      |
-|         | (7.1 ns at the nominal clocks)           | reset values; pipeline and hold buffer   |
-|         |                                          | emptied; every channel closed            |
+| rst_n   | 10 cycles of clk and 3 cycles of hclk    | core registers, counters and CAL, its    |
+|         | (7.1 ns at the nominal clocks)           | staged CAL_LO included, to reset values; |
+|         |                                          | pipeline and hold buffer emptied; every  |
+|         |                                          | channel closed                           |
 +---------+------------------------------------------+------------------------------------------+
 | hresetn | 4 cycles of hclk                         | AHB-Lite slave idle; core registers keep |
 |         |                                          | their values                             |
@@ -477,8 +483,8 @@ domain.
 During a core reset, segments in the pipeline and held bursts are lost,
 ``rx_ready`` and ``tx_valid`` are low, and AHB-Lite accesses end with ERROR.
 During an hclk reset ``hreadyout`` is high and ``hresp`` is OKAY; a transfer
-whose address phase falls in the reset, or in the two hclk cycles after
-``hresetn`` rises, is ignored and reads 0.
+whose address phase falls in the reset, or is sampled at the first or second
+rising edge of hclk after ``hresetn`` rises, is ignored and reads 0.
 
 With ``test_mode`` high the synchronizers are bypassed, and each domain's
 reset follows its pin directly. ``test_mode`` must change only while both
@@ -518,13 +524,15 @@ below.
 +----------------------------------------------+----------------------------------------------+
 | AHB-Lite access while the core is in reset   | ERROR, no effect                             |
 +----------------------------------------------+----------------------------------------------+
-| AHB-Lite access in the first hclk cycle      | ERROR, no effect                             |
+| AHB-Lite access, address phase sampled at    | ERROR, no effect                             |
+| the first or second rising edge of hclk      |                                              |
 | after rst_n rises                            |                                              |
 +----------------------------------------------+----------------------------------------------+
-| AHB-Lite access 8 or more hclk cycles after  | served normally                              |
-| rst_n rises                                  |                                              |
+| AHB-Lite access, address phase sampled at    | served normally                              |
+| the eighth such edge or later                |                                              |
 +----------------------------------------------+----------------------------------------------+
-| AHB-Lite access between those times          | ERROR or served; the order is free           |
+| AHB-Lite access, address phase sampled       | ERROR or served; the order is free           |
+| between those edges                          |                                              |
 +----------------------------------------------+----------------------------------------------+
 | rst_n asserted while a register access is    | the access ends with ERROR, or with OKAY     |
 | crossing                                     | when rst_n falls within its last three hclk  |

@@ -74,8 +74,8 @@ Each domain has a reset synchronizer (``tsu_reset_sync``): two flip-flops with
 asynchronous clear, released by the clock. Its output is the domain's
 synchronous reset, which every other register of the domain takes through
 its D input, because the kit's scan flip-flops have no asynchronous reset.
-The reset outputs are asserted from the first clock edge after the pin falls
-until the second edge after it rises.
+The reset outputs are asserted as soon as the pin falls and released at the
+second clock edge after it rises.
 
 Every stage clock gate is enabled while its domain is in reset, so a stalled
 stage is cleared too. The macro port gates follow their port enables, which
