@@ -1275,7 +1275,7 @@ words, the framer's full rate. The rates for bursts back to back are below.
 They hold for bursts whose edits are decided within two cycles of their
 start (three at SLOTS = 1, interface 3.3). Back-to-back IPv6 event messages
 of 32 words decided in their last word carry less, about 0.66 segments a
-cycle at either value. At 709 ps that is about 477 Gb/s of word positions
+cycle at either value, a figure that the bench does not measure. At 709 ps that is about 477 Gb/s of word positions
 and 462 Gb/s of data words, which still meets the 450 Gb/s.
 
 +---------------------------------------+----------------+----------------+
