@@ -31,20 +31,15 @@ step() {
     fi
 }
 
-# The short runs at the other value pass, or fail as a miss that stands in
-# signoff/pending under bench_slotsN/RUN
+# The short runs at the other value pass, or fail exactly as their rows
+# bench_slotsN/RUN in signoff/pending state: kind, number of errors and
+# latency max
 bench_other() {
-    local slots=$1 run unlisted=0
-    make "bench-slots$slots" | tee "$out/bench-slots$slots.runs"
-    for run in $(sed -n 's/^FAIL  \([a-z]*\)$/\1/p' "$out/bench-slots$slots.runs"); do
-        if grep -q "^bench_slots$slots/$run " signoff/pending; then
-            echo "listed miss: bench_slots$slots/$run"
-        else
-            echo "not listed: bench_slots$slots/$run"
-            unlisted=$((unlisted + 1))
-        fi
-    done
-    grep -q '^[0-9]* passed, [0-9]* failed$' "$out/bench-slots$slots.runs" && [ "$unlisted" -eq 0 ]
+    local slots=$1 logs="$out/bench-slots$1"
+    rm -rf "$logs"
+    make "bench-slots$slots" BENCH_DIR="$logs" | tee "$out/bench-slots$slots.runs"
+    python3 scripts/bench_misses.py "$out/bench-slots$slots.runs" "$logs" signoff/pending \
+        --key "bench_slots$slots"
 }
 
 # Own check on the RTL, and the bench's short runs at the SLOTS value that
