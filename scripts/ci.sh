@@ -42,6 +42,25 @@ bench_other() {
         --key "bench_slots$slots"
 }
 
+# Revision E's copy holds revision D's RTL, bench and case files, and the
+# same design file but for its paths and the core period
+same_copy() {
+    local folder
+    make --no-print-directory revd-source reve-source || return 1
+    for folder in rtl tb tests; do
+        diff -r "build/revd/src/$folder" "build/reve/src/$folder" || return 1
+    done
+    diff <(sed '/"port": "clk"/,/}/{/_ns"/d}' build/revd/src/design.json) \
+         <(sed 's#build/reve/src/#build/revd/src/#g; /"port": "clk"/,/}/{/_ns"/d}' build/reve/src/design.json)
+}
+
+# Design and bench of a patched copy by the sign-off command
+function_of() {
+    local revision=$1 config=$2
+    make --no-print-directory "$revision-source" || return 1
+    signoff run "signoff/$config.toml" --only lock,design,bench -j 4 --out "$out/$revision-function"
+}
+
 # Own check on the RTL, and the bench's short runs at the SLOTS value that
 # the build does not use
 built_slots=$(sed -n 's/^`define TSU_SLOTS \([12]\)$/\1/p' rtl/tsu_slots.vh)
@@ -76,9 +95,13 @@ step revd-equivalence make revd-equivalence
 step revd-floorplan   make check-floorplan CHECK_DB=build/revd/6_final.odb LOG_DIR=build/revd/logs
 step revd-scan        make scan-check SCAN_NETLIST=build/revd/6_final.v SCAN_DIR=build/revd/scan_check
 step revd-power       make revd-power POWER_STAGE=5_groute
+
+# Revision D's port traces against revision C's. Only the traces are
+# compared; the verdicts of revision D's runs at SLOTS = 2 are judged by
+# its sign-off step below.
 step revd-ports       make revd-ports
 
-# Revision E's flow at 666 ps, its own checks and its port traces against
+# Revision E's flow at 666 ps, its own checks and its copy against
 # revision D's
 step reve-synth       make reve-synth
 step reve-place       make reve-place
@@ -91,12 +114,21 @@ step reve-equivalence make reve-equivalence
 step reve-floorplan   make check-floorplan CHECK_DB=build/reve/6_final.odb LOG_DIR=build/reve/logs
 step reve-scan        make scan-check SCAN_NETLIST=build/reve/6_final.v SCAN_DIR=build/reve/scan_check
 step reve-clocks      make reve-clock-check
-step reve-ports       make reve-ports
+step reve-same-copy   same_copy
 
 # Sign-off of the function. Items that fail but stand in signoff/pending
 # leave it open, which passes here. The whole sign-off runs in make signoff.
-step signoff     signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff"
+step signoff        signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff"
 
-tail -n 1 "$out/signoff.log"
+# Revision D's runs at 709 ps are judged beside revision E's at 666 ps. The
+# registers, resets and taken runs fail at 666 ps as listed misses of
+# revision E, whose copy holds the same RTL and bench, so a new fault in
+# those runs shows only at 709 ps.
+step revd-function  function_of revd tsu_revd
+step reve-function  function_of reve tsu_reve
+
+for log in signoff revd-function reve-function; do
+    tail -n 1 "$out/$log.log"
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
