@@ -79,6 +79,11 @@ revd-probe-bench:
 # cycle, at SLOTS = 2 and, without the workload run, at SLOTS = 1. The two
 # revisions must agree in every cycle but for the ID read data and tx_data
 # while tx_valid is low (specification 18.1).
+#
+# Only the traces are compared and the runs' verdicts are not read, so a
+# fault that both copies carry fails a run alike in both and compares
+# equal. In CI, revision D's runs at SLOTS = 2 are judged by its sign-off
+# of the bench. Revision C's runs and the runs at SLOTS = 1 are not judged.
 REVD_PORTS_DIR := $(REVD_BUILD)/ports
 REVC_ID        := 54535543
 REVD_ID        := 54535544

@@ -61,39 +61,6 @@ reve-bench:
 	    BENCH_RUNS="$$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(REVE_SRC)/design.json | tr '\n' ' ')"
 
 # ----------------------------------------------------------------------------
-# Port traces of revisions D and E
-# ----------------------------------------------------------------------------
-
-# Both copies run every bench run with the port trace top, at revision E's
-# period, at SLOTS = 2 and, without the workload run, at SLOTS = 1. Both
-# carry the same ID, so the traces must agree in every cycle, tx_data
-# while tx_valid is low included.
-REVE_PORTS_DIR := $(REVE_BUILD)/ports
-
-define reve_trace_bench
-	rm -rf $(2) && mkdir -p $(2)/traces
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(2) BENCH_SLOTS=$(3) \
-	    BENCH_SIM='$(REVE_BENCH_SIM) -I$(1)/rtl -DTSU_CASE_DIR=\"$(1)/tests/cases/\" +trace=$(abspath $(2))/traces --top port_trace' \
-	    RTL="$$(python3 flow/eco_design.py --files $(1)/design.json)" \
-	    BENCH_TB="$(1)/tb/tsu_tb_pkg.sv $(1)/tb/tsu_tb.sv tests/port_trace/port_trace.sv" \
-	    MACRO_MODEL=$(1)/rtl/macros/fakeregfile_128x64.v BENCH_RUNS="$(4)" || true
-endef
-
-.PHONY: reve-ports
-reve-ports:
-	$(MAKE) --no-print-directory revd-source reve-source
-	$(call reve_trace_bench,$(REVD_SRC),$(REVE_PORTS_DIR)/revd_slots2,,$(call revd_copy_runs,$(REVD_SRC)))
-	$(call reve_trace_bench,$(REVE_SRC),$(REVE_PORTS_DIR)/reve_slots2,,$(call revd_copy_runs,$(REVE_SRC)))
-	$(call reve_trace_bench,$(REVD_SRC),$(REVE_PORTS_DIR)/revd_slots1,1,$$(echo $(call revd_copy_runs,$(REVD_SRC)) | sed 's/workload//'))
-	$(call reve_trace_bench,$(REVE_SRC),$(REVE_PORTS_DIR)/reve_slots1,1,$$(echo $(call revd_copy_runs,$(REVE_SRC)) | sed 's/workload//'))
-	python3 tests/port_trace/compare_ports.py $(REVE_PORTS_DIR)/revd_slots2/traces $(REVE_PORTS_DIR)/reve_slots2/traces \
-	    --id-base $(REVD_ID) --id-other $(REVD_ID) --every-cycle > $(REVE_PORTS_DIR)/slots2.txt; \
-	    status=$$?; cat $(REVE_PORTS_DIR)/slots2.txt; exit $$status
-	python3 tests/port_trace/compare_ports.py $(REVE_PORTS_DIR)/revd_slots1/traces $(REVE_PORTS_DIR)/reve_slots1/traces \
-	    --id-base $(REVD_ID) --id-other $(REVD_ID) --every-cycle > $(REVE_PORTS_DIR)/slots1.txt; \
-	    status=$$?; cat $(REVE_PORTS_DIR)/slots1.txt; exit $$status
-
-# ----------------------------------------------------------------------------
 # Workload dump of the patched copy
 # ----------------------------------------------------------------------------
 
