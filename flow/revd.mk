@@ -12,12 +12,12 @@ REVD_LOGS      := $(REVD_BUILD)/logs
 # Patched copy
 # ----------------------------------------------------------------------------
 
-# Revision D takes revision C's four patches, its own power patches and
-# the end code mend
+# Revision D takes revision C's four patches, its own power patches, and
+# the end code mend with its bench cases
 REVD_PATCHES ?= eco/0001-held-threshold.patch eco/0002-bench-threshold.patch \
                 eco/0003-taken-flag.patch eco/0004-bench-taken.patch \
                 eco/0005-power.patch eco/0006-parser-power.patch \
-                eco/0007-end-code.patch
+                eco/0007-end-code.patch eco/0008-bench-end-code.patch
 
 $(eval $(call content_stamp,$(REVD_STAMP_DIR)/source,$(ECO_SOURCES) $(REVD_PATCHES) flow/eco_design.py))
 
