@@ -80,6 +80,10 @@ revd-probe-bench:
 # revisions must agree in every cycle but for the ID read data and tx_data
 # while tx_valid is low (specification 18.1).
 #
+# Both copies run revision C's case files. Revision D's hold run adds packets
+# whose TRUNCATED count revision C's RTL gets wrong, so its own case files
+# would differ for that reason alone.
+#
 # Only the traces are compared and the runs' verdicts are not read, so a
 # fault that both copies carry fails a run alike in both and compares
 # equal. In CI, revision D's runs at SLOTS = 2 are judged by its sign-off
@@ -94,7 +98,7 @@ revd_copy_runs = $$(sed -n 's/^ *"+test=\([a-z0-9_]*\)",*$$/\1/p' $(1)/design.js
 define revd_trace_bench
 	rm -rf $(2) && mkdir -p $(2)/traces
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(2) BENCH_SLOTS=$(3) \
-	    BENCH_SIM='$(BENCH_SIM) -I$(1)/rtl -DTSU_CASE_DIR=\"$(1)/tests/cases/\" +trace=$(abspath $(2))/traces --top port_trace' \
+	    BENCH_SIM='$(BENCH_SIM) -I$(1)/rtl -DTSU_CASE_DIR=\"$(REVC_SRC)/tests/cases/\" +trace=$(abspath $(2))/traces --top port_trace' \
 	    RTL="$$(python3 flow/eco_design.py --files $(1)/design.json)" \
 	    BENCH_TB="$(1)/tb/tsu_tb_pkg.sv $(1)/tb/tsu_tb.sv tests/port_trace/port_trace.sv" \
 	    MACRO_MODEL=$(1)/rtl/macros/fakeregfile_128x64.v BENCH_RUNS="$(4)" || true
