@@ -444,7 +444,7 @@ final layout at SS (runs, record 24) unless a sign-off is named.
 |     |          | within 33.3 ps of the mean at every corner. | (specification 14.2).                       | ps at SS; record 24: +12.9 ps   |
 |     |          |                                             |                                             | at tx_data                      |
 +-----+----------+---------------------------------------------+---------------------------------------------+---------------------------------+
-| R63 | minor    | At 666 ps the registers, resets and taken   | Listed as misses of revision E, each traced | make reve-ports; revision E     |
+| R63 | minor    | At 666 ps the registers, resets and taken   | Listed as misses of revision E, each traced | run record 24; revision E       |
 |     |          | runs fail on both revision D's and revision | to the bench: a table of 64 core resets, a  | sign-off: bench, listed in      |
 |     |          | E's copies, which pass at 709 ps.           | backlog low cycle accepted only behind a    | signoff/pending                 |
 |     |          |                                             | transfer, and a reset judged a cycle late   |                                 |

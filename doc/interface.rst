@@ -754,7 +754,8 @@ is not seen. HOLDS and HELD remain the counts.
 
 Revision D is laid out afresh from revision C's function with less power.
 Its ports, pin order, stream formats, handshakes and registers are those of
-revision C (section 9), and only the two points below differ.
+revision C (section 9), and the two points below differ. Revision D is also
+free of revision C's faults (section 12).
 
 +----------------------------------+----------------------------------+----------------------------------+
 | Point                            | Revision C                       | Revision D                       |
@@ -780,3 +781,27 @@ and are unchanged. The register access handshake takes the same number of
 ``hclk`` cycles, and the number of core cycles between an access and its
 effect follows the ratio of the two clocks, as it does in every revision.
 
+12 Faults of revisions A to C
+=============================
+
+Revisions A to C are frozen and keep the two faults below, which revisions D
+and E do not have. In every other respect they follow the rules of this
+document as written for them.
+
++-----------------------------------------+-----------+-----------------------------------------+
+| Fault                                   | Rule      | Case                                    |
++=========================================+===========+=========================================+
+| TRUNCATED counts a packet that ends     | 4.3, 5.1  | untagged IPv6 of 57 to 63 bytes, tagged |
+| before its versionPTP byte, where the   |           | of 65 to 67, Ethernet and IPv4 likewise,|
+| bytes after the end code in its last    |           | and a tagged held burst whose next      |
+| word pass the checks of 4.1 as an event |           | burst ends after 1 to 3 bytes; the      |
+| message                                 |           | packet itself leaves unchanged          |
++-----------------------------------------+-----------+-----------------------------------------+
+| the core can perform the previous       | 7         | ``hresetn`` falls while an access waits |
+| register access again, for example a    |           | to cross, and the bus reset reaches the |
+| second COUNTER_CLEAR or TAKEN clear     |           | hold registers an hclk edge before      |
+|                                         |           | ``request``                             |
++-----------------------------------------+-----------+-----------------------------------------+
+
+The second fault follows from the reset path of the RTL. No zero-delay
+simulation can order the two arrivals, so no bench run shows it.

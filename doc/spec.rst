@@ -469,6 +469,15 @@ be the packet's last and hold one byte, so it does not count. A packet that
 ends inside its correctionField, with its closing control word a segment
 after its last data word, is thereby found truncated and not edited.
 
+The header checks read a word as soon as it is present, and the packet's
+last word can hold any bytes after the end code. A check that fails on such
+bytes makes the packet no event message, which is right, because the packet
+ended before the byte tested. A message cut short is counted in TRUNCATED
+only where the burst's valid bytes reach the form's versionPTP byte (packet
+byte 15, 43 or 63, and 19, 47 or 67 tagged). An edit needs the
+correctionField, which lies past that byte, so the count is the only
+outcome that needs the test. Revisions A to C lack it (interface 12).
+
 The hold decision follows section 4.3 of the interface. A burst is held if it
 is a possible IPv6 event message, does not end its packet, and ends before
 the end of its correctionField or of an applying trailer. A possible message
@@ -498,7 +507,9 @@ writes one record with ``pair`` set:
   burst then treated as a first burst;
 * the message proves not to be an event message: release unedited;
 * the packet ends before the correctionField ends: release unedited,
-  TRUNCATED counted;
+  TRUNCATED counted where the packet reached its versionPTP byte (byte 3 of
+  this burst for a tagged message whose type the held burst did not carry),
+  and nothing counted where it did not;
 * otherwise ``edit`` with the full old correctionField, and ``trailer``
   where it lies in the held burst or this burst; a trailer beyond is
   counted in TRAILER_MISSED.
@@ -899,7 +910,16 @@ sets the register to its reset value, so the write took effect wholly and the
 reset then cleared it. An hclk reset clears ``request``; if the core had
 performed the access it stays performed, and the hold registers, which have
 no reset, kept the address and data stable meanwhile. The bus side raises no
-new request until ``acknowledge`` is low. The minimum ``rst_n`` length of
+new request until ``acknowledge`` is low.
+
+The synchronizer asserts the bus reset through its asynchronous clear, so
+it reaches ``request``, which takes it at its D input, and the hold
+registers' load at different times, and the two can take it at different
+hclk edges. The hold registers therefore load whenever the bus side waits
+with ``request`` and ``acknowledge`` low, in the bus reset too, and a
+``request`` that rises at such an edge always carries its own access.
+Revisions A to C keep the bus reset in the load and can repeat the previous
+access there (interface 12). The minimum ``rst_n`` length of
 three hclk cycles lets the two-flop synchronizer on the bus side see every
 core reset.
 
@@ -2198,7 +2218,10 @@ as revision C cycle for cycle, with two exceptions. ID reads 0x54535544, so
 that software can tell the stepping. ``tx_data`` carries no meaning while
 ``tx_valid`` is low (interface 10), and in those cycles revision D repeats
 the last part that the stages S9 to S12 held, where revision C shows
-whatever the stages loaded.
+whatever the stages loaded. Revision D is also free of revision C's two
+faults (interface 12): ``eco/0007`` counts a message cut short only where
+its packet reaches the versionPTP byte (5.1, 5.2), and takes the bus reset
+out of the hold registers' load (10.3).
 
 The latency path keeps its 12 cycles. No change adds a cycle, and the
 latency misses under stacked releases stay as revision C has them (14.3).
@@ -2340,13 +2363,23 @@ port register, so the ports keep revision C's clocking.
 
 The bench is revision C's, with ``eco/0002`` and ``eco/0004`` unchanged. The
 model takes ``--revision D`` and treats it as revision C but for the ID, so
-that its case files differ from revision C's only in the 22 ID reads, and
-the workload run's traffic is exactly revision C's. ``eco/0005`` sets the
-bench's copy of the ID. Every run gives on revision D the result it gives
-on revision C. The port traces of both copies, compared cycle by cycle in
-every run at both SLOTS values, differ only in the ID read data and in
-``tx_data`` while ``tx_valid`` is low. This comparison covers the runs'
-inputs and no others: no proof shows the two revisions equal at the ports.
+that its case files differ from revision C's in the 22 ID reads and in the
+hold run's third part, and the workload run's traffic is exactly revision
+C's. ``eco/0005`` sets the bench's copy of the ID. ``eco/0008`` gives the
+model the rule of interface 4.3 that a packet ending before its versionPTP
+byte is no event message, and adds the hold run's third part: packets that
+end just before versionPTP in every form, with bytes after the end code
+that pass the checks and bytes that fail them, packets ending just past
+versionPTP and at the correctionField's end, and tagged held bursts whose
+next burst ends after 1 to 8 bytes. Counters are read after each group.
+That part fails on revision C's RTL (and on revision D's without
+``eco/0007``) on TRUNCATED, and passes on revision D at both SLOTS values.
+Every other run gives on revision D the result it gives on revision C. The
+port traces of both copies, each run on revision C's case files and
+compared cycle by cycle in every run at both SLOTS values, differ only in
+the ID read data and in ``tx_data`` while ``tx_valid`` is low. This
+comparison covers the runs' inputs and no others, and judges no run's
+verdict: no proof shows the two revisions equal at the ports.
 Revision D's routed netlist is proved equal to its patched RTL, and its
 sign-off judges the drop-in with a [frozen] table that starts from revision
 C's routed DEF and keeps its pins, pin order and outline, with the goal
@@ -2447,12 +2480,12 @@ the limit of 25%.
 -----------------
 
 The bench is revision D's with its case files, run at the period of 666 ps
-that the copy's design file gives. Both copies, run with the port trace top
-at 666 ps (``make reve-ports``), agree in every cycle of every run at both
-SLOTS values, ``tx_data`` while ``tx_valid`` is low included. This covers
-the runs' inputs and no others. Since the RTL is revision D's, file for
-file, revision D's coverage and mutant figures stand for revision E (runs,
-record 22). Revision E's routed netlist is proved equal to its RTL, and its
+that the copy's design file gives. Revision E's copy holds revision D's
+RTL, bench and case files file for file, and its design file differs only
+in paths and the core clock, which CI checks on every landing. Its ports
+therefore behave as revision D's in every core cycle by construction, and
+no separate comparison is made. Revision D's coverage and mutant figures
+stand for revision E. Revision E's routed netlist is proved equal to its RTL, and its
 sign-off judges the drop-in with a [frozen] table that starts from revision
 D's routed DEF and keeps its pins, pin order and outline.
 
