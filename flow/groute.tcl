@@ -50,6 +50,18 @@ set_dont_use $::env(HOLD_DELAY_CELLS)
 # The hold padding costs setup on shared paths (3 endpoints at -2.6 ps on
 # the context macro reads), so setup is repaired once more, by sizing only
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning
+
+# Case analysis holds test_mode and scan_en constant, so the repairs above
+# see no slew on their nets, and the timing repairs can restructure them,
+# while sign-off judges their slew. Where TEST_NET_SLEW_MARGIN is set, a last
+# repair runs with those inputs free and with that slew margin in percent,
+# because the estimates read the long test nets about 10% below the
+# extracted wires.
+if {[info exists ::env(TEST_NET_SLEW_MARGIN)]} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin $::env(TEST_NET_SLEW_MARGIN)
+    read_sdc $::env(SDC_FILE)
+}
 set added_cells [expr {[llength [$block getInsts]] - $before_repair}]
 
 detailed_placement
