@@ -634,8 +634,9 @@ proc clock_port {iterm} {
     return ""
 }
 
+# The repair may size an inverter up to the kit's clock inverter
 proc repeater {inst} {
-    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Back from a pin through buffers and inverters to a port, or to whatever
