@@ -44,7 +44,7 @@ def read_netlist(path, top):
                 drivers[pins["QN"]] = ("flop", name, pins.get("SI"))
         elif cell.startswith(("BUF", "HB")) and "Y" in pins:
             drivers[pins["Y"]] = ("buffer", name, pins.get("A"))
-        elif cell.startswith("INV") and "Y" in pins:
+        elif cell.startswith(("INV", "CKINV")) and "Y" in pins:
             drivers[pins["Y"]] = ("inverter", name, pins.get("A"))
     return drivers, aliases, scan_flops
 
