@@ -13,11 +13,13 @@ REVD_LOGS      := $(REVD_BUILD)/logs
 # ----------------------------------------------------------------------------
 
 # Revision D takes revision C's four patches, its own power patches, and
-# the end code mend with its bench cases
+# the end code mend with its bench cases, and a part of the resets run
+# that times a core reset to the end of a register address phase
 REVD_PATCHES ?= eco/0001-held-threshold.patch eco/0002-bench-threshold.patch \
                 eco/0003-taken-flag.patch eco/0004-bench-taken.patch \
                 eco/0005-power.patch eco/0006-parser-power.patch \
-                eco/0007-end-code.patch eco/0008-bench-end-code.patch
+                eco/0007-end-code.patch eco/0008-bench-end-code.patch \
+                eco/0009-bench-launch-reset.patch
 
 $(eval $(call content_stamp,$(REVD_STAMP_DIR)/source,$(ECO_SOURCES) $(REVD_PATCHES) flow/eco_design.py))
 
