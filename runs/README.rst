@@ -135,6 +135,18 @@ The layout runs are listed below.
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 | 25 | release, revision E  | 5a86826    | sign-off       | +22.4  | +5.1  |          | 0          | 58.0%  | 89,245 |
 +----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 26 | revision D, mends    | 7b70796    | detailed route | +10.5  | +5.3  | 1 (0)    | 0          | 59.6%  | 98,368 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 26 | revision D, mends    | 63bfcf7    | sign-off       | +12.4  | +3.9  |          | 0          | 59.6%  | 98,368 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 26 | revision E, mends    | 7b70796    | detailed route | +21.3  | +2.0  | 3 (0)    | 0          | 58.0%  | 89,144 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 26 | revision E, mends    | 7b70796    | slack, FAIL    | +30.7  | +3.1  |          |            | 58.0%  | 89,144 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 26 | rev. E, slew repair  | c9449f2    | detailed route | +25.2  | +1.5  | 3 (0)    | 0          | 58.0%  | 89,145 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
+| 26 | rev. E, slew repair  | 22a1ed7    | sign-off       | +34.2  | +2.7  |          | 0          | 58.0%  | 89,145 |
++----+----------------------+------------+----------------+--------+-------+----------+------------+--------+--------+
 
 2 Bench runs
 ============
@@ -208,6 +220,16 @@ The bench runs on the RTL are listed below.
 |    | periods, revision E  |            | resets); resets passes at 650, taken at 650 and 665; |
 |    |                      |            | all three pass at 709 ps                             |
 +----+----------------------+------------+------------------------------------------------------+
+| 26 | hold run, third part | fc4695e    | fails on revision D's copy without eco/0007 on three |
+|    |                      |            | reads of TRUNCATED, passes with it at SLOTS 2 and 1  |
++----+----------------------+------------+------------------------------------------------------+
+| 26 | resets run, address  | e28681c    | passes on revision D's copy, fails with the launch   |
+|    | phase resets         |            | term's core reset removed (18 errors, a hung access) |
++----+----------------------+------------+------------------------------------------------------+
+| 26 | coverage and mutants | e28681c    | revision D: 100% lines and branches (1,230 and 650), |
+|    | on passing runs,     |            | 28 of 30 and 19 of 20, survivors 12, 15 and 107      |
+|    | revision D           |            |                                                      |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,
@@ -217,7 +239,7 @@ Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
 17-release-1.0.1, 18-release-1.1, 19-revd-first-layout,
 20-revd-parser-gates, 21-release-1.2-candidate,
-22-revd-coverage-and-mutants, 23-release-1.2, 24-reve-closure and
-25-release-1.3. In the ECO rows, a partial sign-off ran only the checks
-that its record names, and the cells are counted with taps from the stage's
-report.
+22-revd-coverage-and-mutants, 23-release-1.2, 24-reve-closure,
+25-release-1.3 and 26-end-code-and-bus-reset. In the ECO rows, a partial
+sign-off ran only the checks that its record names, and the cells are
+counted with taps from the stage's report.

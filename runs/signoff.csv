@@ -46,31 +46,31 @@ tsu_revc,timed_endpoints,72582
 tsu_revc,wire_length_um,1.03792e+06
 tsu_revd,bench_latency_cycles,15
 tsu_revd,bench_traffic_gbps,470
-tsu_revd,cell_area_um2,14128
+tsu_revd,cell_area_um2,14126.5
 tsu_revd,core_area_um2,40804.2
 tsu_revd,die_area_um2,42605.6
 tsu_revd,excepted_endpoints,1790
 tsu_revd,exceptions,25
-tsu_revd,hold_slack_ns,0.005113
+tsu_revd,hold_slack_ns,0.003889
 tsu_revd,max_delays_ns,0.709
 tsu_revd,period_ns,0.709
-tsu_revd,power_mw,118.743
-tsu_revd,setup_slack_ns,0.028245
-tsu_revd,synth_cells,70673
-tsu_revd,timed_endpoints,72612
-tsu_revd,wire_length_um,1.03766e+06
+tsu_revd,power_mw,118.696
+tsu_revd,setup_slack_ns,0.012388
+tsu_revd,synth_cells,71059
+tsu_revd,timed_endpoints,72660
+tsu_revd,wire_length_um,1.04415e+06
 tsu_reve,bench_latency_cycles,15
 tsu_reve,bench_traffic_gbps,500.4
-tsu_reve,cell_area_um2,13477
+tsu_reve,cell_area_um2,13470.3
 tsu_reve,core_area_um2,40804.2
 tsu_reve,die_area_um2,42605.6
 tsu_reve,excepted_endpoints,1790
 tsu_reve,exceptions,25
-tsu_reve,hold_slack_ns,0.005112
+tsu_reve,hold_slack_ns,0.002723
 tsu_reve,max_delays_ns,0.666
 tsu_reve,period_ns,0.666
-tsu_reve,power_mw,122.533
-tsu_reve,setup_slack_ns,0.022353
-tsu_reve,synth_cells,71182
+tsu_reve,power_mw,122.783
+tsu_reve,setup_slack_ns,0.034166
+tsu_reve,synth_cells,70963
 tsu_reve,timed_endpoints,72660
-tsu_reve,wire_length_um,1.08109e+06
+tsu_reve,wire_length_um,1.09297e+06

@@ -1,26 +1,23 @@
 # Tabora-TSU
 
-**Release 1.3 is commit 5a86826.** CI passed on a clean clone of it (38 of
-38 steps in 26 minutes 41 seconds). On a fresh checkout of it with an empty
-build folder, `make` built the five revisions, whose revision A, B, C and D
-final DEF and GDS are byte for byte release 1.2's, and one `make signoff`
-in the same checkout then gave (runs/, record 25):
+Revisions D and E carry two mends since release 1.3: TRUNCATED counts a
+message cut short only where its packet reaches the versionPTP byte, and a
+bus reset that falls while an access waits to cross can no longer make the
+core repeat the previous access (interface 12, specification 5.1, 5.2 and
+10.3). Both revisions were laid out afresh with them and signed off again
+(runs/, record 26):
 
 ```
-SIGNOFF OPEN tsu (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
-SIGNOFF OPEN tsu_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, equiv; not applicable: antenna, levels, faults
-SIGNOFF OPEN tsu_revc (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
-SIGNOFF OPEN tsu_revd (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
-SIGNOFF OPEN tsu_reve (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+SIGNOFF OPEN tsu_revd (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults, record
+SIGNOFF OPEN tsu_reve (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults, record
 ```
 
-Revision E, revision D's RTL at a core clock of **666 ps (1.5 GHz)**
-(specification 19), meets setup with **+22.4 ps** and hold with **+5.1 ps**
-in its sign-off, against revision D's **+28.2 ps** and **+5.1 ps** at
-**709 ps**. It is a drop-in part for revision D, with the same pins, pin
-order, outline and port behaviour in every core cycle, and draws
-122.53 mW at 1.5 GHz, 81.6 pJ a cycle against revision D's 84.2 pJ
-(118.74 mW at 1.41 GHz). No revision is signed off. What is open is what
+Revision D meets setup with **+12.4 ps** and hold with **+3.9 ps** at
+709 ps and draws 118.7 mW; revision E, its RTL at **666 ps (1.5 GHz)**,
+meets them with **+34.2 ps** and **+2.7 ps** and draws 122.78 mW (81.8 pJ a
+cycle against revision D's 84.2). Revisions A, B and C are frozen and keep
+both faults, as interface 12 lists; their layouts and sign-off figures are
+release 1.3's (record 25). No revision is signed off. What is open is what
 signoff/pending lists: the latency bound under stacked releases in the
 context and pairs runs of every revision and the stacked run of revisions
 B to E, on the RTL and on both netlists (bench and gatesim); revision E's
@@ -28,8 +25,10 @@ registers, resets and taken runs, which fail at 666 ps on causes traced to
 the locked bench, on the RTL and both netlists; coverage and mutants of
 every revision, which sign-off measures only when every run passes;
 revision B's one undecided CRC24 register in its equivalence check, a
-fault of the tool; and, at SLOTS = 1, the forms, context, pairs and edge
-runs. Release 1.2 (d7ced52, record 23) is the one before.
+fault of the tool, tried again in record 26; at SLOTS = 1, the forms,
+context, pairs and edge runs; and short bursts whose two control words
+share a segment at SLOTS = 2, seen in a probe. Release 1.3 (5a86826,
+record 25) is the last release, and the figures below name their runs.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -62,33 +61,34 @@ outline of the specification, section 15.
 
 ## Targets and results
 
-The figures come from one `make signoff` of the five revisions on a clean
-checkout of the release commit 5a86826 (runs/, record 25), equal for
-revisions A to D to release 1.2's (record 23) and for revision E to its
-working run's (record 24), unless the last column names another run.
+The figures of revisions A to C come from one `make signoff` of the five
+revisions on a clean checkout of the release commit 5a86826 (runs/, record
+25), equal to release 1.2's (record 23). Those of revisions D and E come
+from their sign-off runs of record 26, after the layout with the mends,
+unless the last column names another run.
 
 | Target | Limit | Revision A | Revision B | Revision C | Revision D | Revision E (666 ps) | Source |
 |---|---|---|---|---|---|---|---|
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +21.4 ps (func, SS) | +19.4 ps (func, SS) | +19.4 ps (func, SS) | +28.2 ps (func, SS) | +22.4 ps (func, SS) | sign-off |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.1 ps (func, FF) | +5.1 ps (func, FF) | sign-off |
-| Skew at port registers, clk | 5% of the period (35.5 ps) | 17.5 ps at SS | 17.5 ps at SS | 17.5 ps at SS | 12.0 ps at SS | 18.8 ps (limit 33.3 ps) | sign-off |
-| Clock slew at register and macro clock pins, TT | 60 ps | 35.0 ps | 35.0 ps | 35.0 ps | 36.5 ps | 35.9 ps | sign-off |
-| Clock slew at every tree pin, each mode and corner | 70 ps (specification 14.2) | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 64.6 ps at SS, 0 pins over | 56.4 ps at SS, 0 pins over | own check |
-| Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.16% VDD, 1.45% VSS | 1.37% VDD, 1.71% VSS | sign-off, estimate (typical RAM view) |
-| Power, workload run, TT | revision D: 119.8 mW (goal) | 133.2 mW | 133.1 mW | 133.1 mW (133.07) | 118.74 mW | 122.53 mW at 1.5 GHz (81.6 pJ a cycle, against revision D's 84.2) | sign-off, estimate (typical RAM view) |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +21.4 ps (func, SS) | +19.4 ps (func, SS) | +19.4 ps (func, SS) | +12.4 ps (func, SS) | +34.2 ps (func, SS) | sign-off |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +5.4 ps (func, FF) | +3.9 ps (func, FF) | +2.7 ps (func, FF) | sign-off |
+| Skew at port registers, clk | 5% of the period (35.5 ps) | 17.5 ps at SS | 17.5 ps at SS | 17.5 ps at SS | 15.3 ps at SS | 12.4 ps (limit 33.3 ps) | sign-off |
+| Clock slew at register and macro clock pins, TT | 60 ps | 35.0 ps | 35.0 ps | 35.0 ps | 37.6 ps | 36.0 ps | sign-off |
+| Clock slew at every tree pin, each mode and corner | 70 ps (specification 14.2) | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 56.1 ps at SS, 0 pins over | 60.0 ps at SS, 0 pins over | 55.0 ps at SS, 0 pins over | own check |
+| Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.16% VDD, 1.54% VSS | 1.30% VDD, 1.58% VSS | sign-off, estimate (typical RAM view) |
+| Power, workload run, TT | revision D: 119.8 mW (goal) | 133.2 mW | 133.1 mW | 133.1 mW (133.07) | 118.7 mW | 122.78 mW at 1.5 GHz (81.8 pJ a cycle, against revision D's 84.2) | sign-off, estimate (typical RAM view) |
 | Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | 500.4 Gb/s at threshold 0 | sign-off |
 | Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | same as revision B | same as revision C | 15 in the workload and edge runs; 19 and 20 under stacked releases, as revision D | sign-off, open; runs/ record 15 |
 | 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | same | 641.8 Gb/s (runs/ record 20) | not run | bench of e350578, runs/ record 09 |
 | Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
-| Utilization | 60% | 59.3% | 59.3% | 59.3% | 59.8% | 58.0% | own check |
-| SLVT share | <= 25% | 3.8% | 3.9% | 3.9% | 14.2% | 17.2% | own check |
+| Utilization | 60% | 59.3% | 59.3% | 59.3% | 59.6% | 58.0% | own check |
+| SLVT share | <= 25% | 3.8% | 3.9% | 3.9% | 13.1% | 18.5% | own check |
 | Outline | 42,606 um2 at 1.5:1 | 168.588 x 252.72 um, 42,606 um2 (1.499:1) | same | same | same | same | sign-off goals |
-| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | 70,411 synthesized, 96,464 placed | 70,839 synthesized, 99,335 placed | 71,182 synthesized, 89,245 placed | sign-off (`synth_cells`, placed cells), flow |
+| Cells | about 78,000 expected | 70,593 synthesized (70,628 with the 35 RAM macros), 96,415 placed (12,239 taps) | 70,531 synthesized, 96,464 placed | 70,411 synthesized, 96,464 placed | 71,059 synthesized, 98,368 placed | 70,963 synthesized, 89,145 placed | sign-off (`synth_cells`, placed cells), flow |
 | ECO: start instances moved or resized | <= 300 | | 33 (1 moved, 33 resized; 112 added, 63 removed) | 0 (1 spare renamed, 26 nets rerouted) | laid out afresh | laid out afresh | own check, sign-off frozen |
 | ECO: new flops on existing leaves and chains | all | | 9 of 9 on leaf buffers and in chains, 8 chains flushed | 1 of 1, spare flop in chain 5 | laid out afresh | laid out afresh | own check |
-| Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | proved (sign-off, 17,241 of 17,241 registers) | proved (sign-off, 17,241 of 17,241; `make revd-equivalence`) | proved (sign-off, 6 of 6 items; `make reve-equivalence`) | sign-off, own check |
-| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | revision D's RTL file for file: revision D's figures stand | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18; make revd-function-passing at 2416c7b, record 22 |
-| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | 28 of 30, 19 of 20; 208 on the patched lines, 160 caught, 48 survivors (record 22) | revision D's RTL file for file: revision D's figures stand | the same runs, and make eco-, revc- and revd-logic-mutants |
+| Equivalence with the RTL | proved | proved (sign-off; routed netlist also by `make equivalence`) | one CRC24 register undecided by sign-off (open, tool); proved by `make eco-checks` | proved (sign-off, 17,241 of 17,241 registers) | proved (sign-off, 17,241 of 17,241 registers; `make revd-equivalence` in CI) | proved (sign-off, 17,241 of 17,241 registers; `make reve-equivalence` in CI) | sign-off, own check |
+| Coverage, passing runs only | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% (1,230 and 650) | revision D's RTL file for file: revision D's figures stand | make function-passing at 1b98615; make eco- and revc-function-passing, runs/ record 18; make revd-function-passing, record 26 |
+| Mutants, passing runs only | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 27 on the patched lines, all caught | 28 of 30, 19 of 20; 34 on the patched lines, all caught | 28 of 30, 19 of 20; 208 on the power patches' lines, 160 caught, 48 survivors (record 22); the one survivor on the mend's lines caught by eco/0009 (record 26) | revision D's RTL file for file: revision D's figures stand | the same runs, and make eco-, revc- and revd-logic-mutants |
 
 ## What is closed and what is open
 
@@ -101,7 +101,9 @@ Closed:
 * the review of the two-slot change (doc/design_review.rst, S1 to S7 and the
   twelve open points) and the context model at both values (`make model`);
 * SLOTS as one header that synthesis, the bench and the flow read; the
-  short bench runs at SLOTS = 1 run in CI, where four fail as listed misses;
+  short bench runs at SLOTS = 1 run in CI, where four fail as listed misses,
+  each held to the number of errors, all on the latency bound, and the
+  latency that its row gives;
 * a clock-path slew limit of 70 ps in both modes, met at every tree pin at
   each corner and mode by the tree's structure;
 * the whole flow and sign-off of revision A with every layout, timing, power
@@ -147,13 +149,28 @@ Closed:
   rows R56 to R63, constraints whose period, budgets and bounds come from
   named values, the first run's worst paths grouped by structure and each
   cause addressed, the layout at 666 ps with setup and hold met in its
-  sign-off, its own checks (tree slew 56.4 ps at SS, port skew 15.0 ps
-  against 33.3 ps), equivalence, views read at 666 ps, the frozen check
-  against revision D's DEF, and port traces equal to revision D's in every
-  cycle of every run at both SLOTS values (`make reve-ports`, runs/ record
-  24);
-* CI in about 27 minutes on a clean clone (38 steps on 5a86826), revision
-  D's and revision E's flows, checks and port traces included;
+  sign-off, its own checks, equivalence, views read at 666 ps, and the
+  frozen check against revision D's DEF (runs/ record 24);
+* the two mends of revisions D and E (`eco/0007`): TRUNCATED counts a
+  message cut short only where its packet reaches the versionPTP byte,
+  with the reference model given the same rule and a third part of the
+  hold run that fails on the RTL without the mend and passes with it at
+  both SLOTS values (`eco/0008`); and the hold registers of the register
+  crossing load without the bus reset term, a fault that follows from the
+  reset path and that no zero-delay simulation can show; a part of the
+  resets run that times a core reset to the end of an address phase
+  (`eco/0009`) kills the one mutant left on the changed launch line;
+  both revisions laid out afresh and signed off, revision E with a last
+  slew repair of the test input nets (runs/ record 26);
+* the documents' latency conditions, now stated as needed but not
+  sufficient with the cases that exceed them, the release cost table
+  bounded to held bursts of 8 to 15 words, the throughput table's
+  condition on content, and the gaps of the interface closed (idle output
+  words, short messageLength, reserved addresses, reset effects and edges);
+* CI on a clean clone, with revision A's, D's and E's flows and own checks,
+  the bench of revisions D and E judged by the sign-off command at 709 and
+  666 ps with each failure held to its row, and a check that revision E's
+  copy holds revision D's RTL, bench and case files;
 * release 1.1 judged by one `make signoff` of all three revisions (runs/
   record 18), release 1.2 by one `make` and one `make signoff` of all
   four on a fresh checkout, revisions A to C on release 1.1's layouts and
@@ -195,18 +212,27 @@ Open, each listed in signoff/pending with its figure:
   the skid register's arrival-time gate are caught only at SLOTS = 1; and 5
   are revision C's data registers moved behind a gate, four of which change
   no run, while the fifth, the message type flag of parser copy 1, is caught
-  by a part that the hold run gained for it.
+  by a part that the hold run gained for it. With the mends, the standard
+  draw gives the same figures, and draws held to the parser and the
+  register block from two seeds put no mutant on the parser's new lines;
+  the one survivor on the register block's changed line is caught by the
+  resets run's part of `eco/0009` (runs/ record 26). The parser's new byte
+  tests were changed by hand (off by one, either parser copy left
+  unmended), and the hold run failed on each.
 * Revision B's equivalence check in sign-off leaves one register,
   `u_back.u_tx.s12_term[185]`, undecided in its SAT step. The routed netlist
   keeps revision A's CRC24 tree, which the ECO does not touch, while the
   netlist it is compared with is revision B's own synthesis, which built the
-  same XOR function in another structure. The row starts with 'tool:'. `make
+  same XOR function in another structure. The row starts with 'tool:', and
+  the check tried again in record 26 leaves the same register undecided. `make
   eco-checks` proves the routed netlist equal to revision B's synthesized
   netlist register by register, and that netlist equal to the patched RTL.
 * Revision C keeps revision B's latency misses (context, pairs and stacked
   runs), listed in signoff/pending.
 * Revision D keeps revision C's latency misses (context, pairs and stacked
   runs), listed in signoff/pending.
+* Revisions A to C keep the two faults that revisions D and E mend
+  (interface 12). They are frozen, and no layout of theirs was changed.
 * Revision E keeps them at 666 ps (331, 25 and 718 late bursts), and three
   more runs fail at this clock on revision D's RTL and bench, each traced
   to the bench: the registers run outgrows its table of 64 core resets, the
@@ -216,6 +242,13 @@ Open, each listed in signoff/pending with its figure:
   stand as listed misses, on the RTL and on both netlists. Revision E's
   coverage and mutants stand on revision D's figures, since its RTL is
   revision D's file for file.
+* At SLOTS = 2 a burst of 6 data words or fewer whose two control words
+  fall in one input segment leaves with end code 0 and its end code in an
+  extra idle control word (8 of 16 such bursts in a probe on revision D's
+  copy). Interface 2.1 keeps the framer's bursts to 8 to 32 data words, so
+  no bench run sends them, but interface 4.3's table names a next burst
+  shorter than 8 words. It is not mended and stands in signoff/pending as
+  a row of the project's own.
 
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
@@ -231,16 +264,15 @@ Known weak points:
 * The layout uses a copy of the kit's RAM abstract whose M4 supply stripes
   end 0.076 um clear of the signal pins, where the kit's view leaves 0.024 um.
   The RAM's supplier must confirm it.
-* Hold margin at sign-off is a few picoseconds at FF (table), 5.1 ps in
-  revision D's second layout.
 * The flow's power report (`make revd-power`) reads the logic about 3.5
   times too high, because the timer propagates register activity through
   XOR trees and adders as if each input switched apart. It judges the
   clock, flip-flop and buffer groups of a layout, not its total.
-* Revision D's equality with revision C at the ports rests on the bench
-  runs' port traces, compared cycle by cycle at both SLOTS values; no proof
-  compares the two revisions. Its gates were judged against revision C's
-  function by reading the RTL and by those runs.
+* Revision D's equality with revision C at the ports, the mends aside,
+  rests on the bench runs' port traces on revision C's case files, compared
+  cycle by cycle at both SLOTS values; no proof compares the two revisions.
+  Its gates were judged against revision C's function by reading the RTL
+  and by those runs.
 * The revision B bench accepts a low `rx_ready` that follows a transfer, a
   revision A low cycle, or idle ready cycles after one, outside the stretches
   that its cases mark as below capacity.
@@ -248,7 +280,15 @@ Known weak points:
   of its runs fail there on the bench's own bookkeeping, traced in dumps,
   and its coverage and mutants were not measured at 666 ps; they stand on
   revision D's, since the RTL is the same. Its equality with revision D at
-  the ports rests on the same RTL and on the port traces at 666 ps.
+  the ports rests on that: CI checks that its copy holds revision D's
+  RTL, bench and case files, and no simulation compares the two.
+* The sign-off command judges a failing run by its row alone, so a new
+  fault that shows only in a run that already fails as listed (revision
+  D's context, pairs and stacked runs, and revision E's six) stays open
+  rather than failing. Revision D's bench at 709 ps, judged in CI too,
+  passes the registers, resets and taken runs that fail at 666 ps.
+* Revision D's hold margin at sign-off is 3.9 ps at FF and revision E's
+  2.7 ps, from layouts made afresh with the mends.
 * The sign-off's mutant draw runs at the header's SLOTS = 2 on the passing
   runs only. Two states that revision D's gates depend on are reached there
   by no passing run: a parser copy's record queue two deep (only the context
@@ -287,8 +327,7 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make revd-probes` | hand-written mutants of revision D's copy, one for each class of survivor, run on every bench run |
 | `make bench`, `make bench-slots1`, `make bench-slots2` | the bench in the simulator, at the header's SLOTS or the one named |
 | `make revc-bench`, `make revd-bench`, `make reve-bench` | revision C's, D's or E's bench on its patched copy, E's at 666 ps |
-| `make revd-ports` | revision C's and D's benches with port traces, compared cycle by cycle at SLOTS 2 and 1 |
-| `make reve-ports` | revision D's and E's benches with port traces at 666 ps, compared in every cycle at SLOTS 2 and 1 |
+| `make revd-ports` | revision C's and D's RTL on revision C's case files with port traces, compared cycle by cycle at SLOTS 2 and 1 (traces only, no verdicts) |
 | `make reve-worst-paths WORST_STAGE=5_groute`, `make reve-structure-slack` | revision E's worst setup endpoints of a stage by structure, and the slack of each risk structure on its final layout |
 | `make revd-activity`, `make revd-power POWER_STAGE=5_groute` | the workload run's activity on revision D's RTL, and the flow's power report of a stage with it |
 | `make equivalence` | the routed netlist proved equal to the RTL |
@@ -296,16 +335,16 @@ inputs' content, so a fresh checkout redoes only what changed.
 | `make model` | the Murphi models (needs Debian's rumur; outside CI) |
 
 `make ci` runs the reset check, the short bench runs at the other SLOTS
-value, revision A's flow from synthesis to GDS with `signoff run --early` on
-the placed design, equivalence of the routed netlist, the own checks,
-`signoff run --only lock,design,bench,coverage,mutants`, and revision D's
-flow in the same way with its equivalence, floorplan and scan checks, its
-power report and its port traces, and revision E's flow with its
-equivalence, floorplan, scan and clock checks and its port traces against
-revision D's. On a clean clone of the release commit 5a86826 it took 26
-minutes 41 seconds on this machine with 8 threads and passed all 38 steps.
-Release 1.2's commit d7ced52, without revision E, took 16 minutes 54 seconds
-and passed 26.
+value held to their rows, revision A's flow from synthesis to GDS with
+`signoff run --early` on the placed design, equivalence of the routed
+netlist, the own checks, `signoff run --only
+lock,design,bench,coverage,mutants`, and revision D's flow in the same way
+with its equivalence, floorplan and scan checks, its power report and its
+port traces against revision C's, revision E's flow with its equivalence,
+floorplan, scan and clock checks and the check that its copy holds revision
+D's files, and `signoff run --only lock,design,bench` on revisions D and E.
+The port traces judge no run: the bench verdicts of revisions D and E come
+from those two sign-off steps.
 
 On 8 threads, release 1.3's `make` of the five revisions took 16 minutes on
 an empty build folder, and `make signoff` after it 3 hours 1 minute, of
