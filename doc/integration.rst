@@ -729,11 +729,11 @@ takes revision C's place at the top level unchanged.
 
 Nothing changes at the pins. The abstract has the same 1,223 signal pins,
 and the timing models have the same 4,846 arcs at each corner (views of the
-layout of runs, record 19, read in a fresh session by ``make
+layout of runs, record 26, read in a fresh session by ``make
 revd-views-read``). The values of the arcs are those of a new layout, so the
 top level must time the block again with revision D's models. Its
-clock-to-output at the east edge is 451.2 ps late at the slow corner and
-229.8 ps early at the fast corner, and the top level's tree must allow for
+clock-to-output at the east edge is 443.5 ps late at the slow corner and
+217.7 ps early at the fast corner, and the top level's tree must allow for
 revision D's own clock latency. A comparison of these figures with revision
 C's, pin by pin, was not made.
 
@@ -741,9 +741,8 @@ Software sees one change, the ID (0x54535544, Tabora-TSU interface, section
 10). ``tx_data`` while ``tx_valid`` is low now holds the last part of the
 output stages, and no gearbox may read it then.
 
-Revision D draws 118.74 mW in the workload run at TT, 14.33 mW less than
-revision C, with the same RAM allowance of 52.50 mW (runs, record 23), and
-meets its goal of 119.8 mW. The chip's power budget and the drop analysis at
+Revision D draws 118.7 mW in the workload run at TT (runs, record 26),
+14.4 mW less than revision C, and meets its goal of 119.8 mW. The chip's power budget and the drop analysis at
 the top level can take revision D's figure, which rests on the typical RAM
 view and is an estimate.
 
@@ -771,18 +770,18 @@ What changes is listed below.
 +------------------------------+------------------------------------------------+
 | Crossings and reset inputs   | bounded to 666 ps                              |
 +------------------------------+------------------------------------------------+
-| Clock insertion at the port  | 243.4 ps at SS, 186.0 ps at TT and 155.3 ps at |
+| Clock insertion at the port  | 239.8 ps at SS, 184.0 ps at TT and 154.2 ps at |
 | registers                    | FF, against 277.4, 203.7 and 162.5 ps for      |
 |                              | revision A; largest distance from the mean     |
-|                              | 15.0 ps at SS                                  |
+|                              | 6.8 ps at SS                                   |
 +------------------------------+------------------------------------------------+
 | Timing models                | new values on the same arcs; the east edge's   |
-|                              | clock-to-output is 399.8 ps late at SS and     |
-|                              | 200.6 ps early at FF                           |
+|                              | clock-to-output is 391.1 ps late at SS and     |
+|                              | 201.9 ps early at FF                           |
 +------------------------------+------------------------------------------------+
 
 The abstract has the same 1,223 signal pins, and each timing model the same
-4,846 arcs, as revision D's (views of the layout of runs, record 24, read in
+4,846 arcs, as revision D's (views of the layout of runs, record 26, read in
 a fresh session at 666 ps by ``make reve-views-read``). The top level must
 time the block again with revision E's models and its own clock at 666 ps,
 and its tree must allow for revision E's shorter insertion delay. Pins, pin

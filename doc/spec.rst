@@ -2473,8 +2473,8 @@ layout, and none touches the RTL.
 
 The RAM port gates (``ICGx4``) stay in LVT, since their enables had room.
 The floorplan, macro places, power grid, pins and the clock-path slew limit
-are revision D's. The SLVT share rises from 14.2% to 17.2% of cells, within
-the limit of 25%.
+are revision D's. The SLVT share is 18.5% of cells against revision D's
+13.1% (runs, record 26), within the limit of 25%.
 
 19.4 Verification
 -----------------
