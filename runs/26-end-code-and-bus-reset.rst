@@ -238,3 +238,24 @@ words, so no run sends one, and it stands open in signoff/pending.
 Not run: the sign-off of revisions A to C, whose layouts did not change
 (section 7), and coverage and mutants at 666 ps.
 
+7 Rebuild and CI
+================
+
+A fresh checkout of 4f54c00 with an empty build folder ran ``make
+THREADS=8`` from 14:15:41 to 14:39:00 UTC, beside the CI run below. Its
+final DEF and GDS of revisions A, B and C were equal byte for byte to a
+build of 25515e8 made at the start of this work, whose layout inputs are
+release 1.3's, so the constraint comment, the optional repair and the
+checks' clock inverter change none of them. Its revision D and E files were
+equal byte for byte to the layouts signed off in sections 2 and 3.
+
+CI on a clean clone of 4f54c00, with an empty home folder, passed 40 of 40
+steps from 14:15:41 to 14:49:51 UTC (34 minutes 10 seconds, against 26
+minutes 41 seconds for release 1.3 with no other run beside it)::
+
+    PASS  reve-same-copy  (0 s)
+    PASS  signoff  (76 s)
+    PASS  revd-function  (57 s)
+    PASS  reve-function  (61 s)
+    40 passed, 0 failed
+

@@ -16,8 +16,11 @@ Revision D meets setup with **+12.4 ps** and hold with **+3.9 ps** at
 709 ps and draws 118.7 mW; revision E, its RTL at **666 ps (1.5 GHz)**,
 meets them with **+34.2 ps** and **+2.7 ps** and draws 122.78 mW (81.8 pJ a
 cycle against revision D's 84.2). Revisions A, B and C are frozen and keep
-both faults, as interface 12 lists; their layouts and sign-off figures are
-release 1.3's (record 25). No revision is signed off. What is open is what
+both faults, as interface 12 lists; their sign-off figures are release
+1.3's (record 25). A fresh checkout of 4f54c00 rebuilt revisions A to C
+byte for byte as a build of release 1.3's layout inputs, and revisions D
+and E byte for byte as the layouts signed off here, and CI passed on a
+clean clone of it. No revision is signed off. What is open is what
 signoff/pending lists: the latency bound under stacked releases in the
 context and pairs runs of every revision and the stacked run of revisions
 B to E, on the RTL and on both netlists (bench and gatesim); revision E's
@@ -344,7 +347,10 @@ port traces against revision C's, revision E's flow with its equivalence,
 floorplan, scan and clock checks and the check that its copy holds revision
 D's files, and `signoff run --only lock,design,bench` on revisions D and E.
 The port traces judge no run: the bench verdicts of revisions D and E come
-from those two sign-off steps.
+from those two sign-off steps. On a clean clone of 4f54c00 it passed all 40
+steps in 34 minutes 10 seconds on this machine with 8 threads, with a
+`make` of another checkout running beside it (runs/ record 26). Release
+1.3's commit 5a86826 took 26 minutes 41 seconds and passed 38.
 
 On 8 threads, release 1.3's `make` of the five revisions took 16 minutes on
 an empty build folder, and `make signoff` after it 3 hours 1 minute, of
