@@ -258,4 +258,3 @@ minutes 41 seconds for release 1.3 with no other run beside it)::
     PASS  revd-function  (57 s)
     PASS  reve-function  (61 s)
     40 passed, 0 failed
-
