@@ -194,6 +194,12 @@ The bench's edge run sends pairs at the spacing limit, at the full rate and
 with idle cycles, and passes in the SLOTS = 2 build with a largest latency
 of 15 cycles. With the pairs 6 cycles apart it failed at 18 cycles.
 
+Where the gearbox withholds slots, the unit fills and releases stand one
+behind another, and traffic that meets both conditions takes a burst up to
+33 cycles, counted as in interface 3.3 (29 in a SLOTS = 1 build, and 32 and
+24 where no held burst has more than 14 data words). The chip's latency
+budget for the block should allow for this figure.
+
 Where the framer side cannot keep to these conditions, revision B's
 HELD_THRESHOLD is the alternative. Written to 0, it makes every release
 take one framer cycle for each of its segments; written to 1, only the
@@ -202,8 +208,9 @@ cycles to the framer as they are spent and keeps the front from filling up,
 but it does not keep the bound for the bursts that are already in the unit
 when releases stack. In the bench's context and pairs runs the largest
 latencies stayed at 19 and 20 cycles at both values (specification,
-section 16.1). Neither the threshold nor the conditions above keep the
-bound for every burst.
+section 16.1), and the input that reaches 33 cycles still reaches 31 in
+the SLOTS = 2 build (runs, record 27). Neither the threshold nor the
+conditions above keep the bound for every burst.
 
 4 Clocks
 ========

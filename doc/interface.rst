@@ -272,10 +272,19 @@ in the cases below:
 
 A release takes launch cycles from every segment behind it inside the unit,
 so where releases come closer, or a longer held burst is released, the
-cycles add up. The bench measures up to 19 cycles in its context run and 20
-in its pairs run in the SLOTS = 2 build, and 20 in the SLOTS = 1 build. This
-is outside the bound and listed as open. The threshold of revision B
-(section 8.3) does not change this for the bursts already in the unit.
+cycles add up. Where the gearbox withholds slots, the unit fills and
+releases stand one behind another, and a burst behind them takes up to 33
+cycles in the SLOTS = 2 build and 29 in the SLOTS = 1 build, or 32 and 24
+where no held burst has more than 14 data words. These figures follow from
+the parts that can stand ahead of a burst, seven at SLOTS = 2 and nine at
+SLOTS = 1, and the cycles that each takes with its release (section 14.3 of
+the Tabora-TSU specification). Held bursts of 15 data words on 16 channels
+reach them when the 16 next bursts, of 8 data words each, follow each other
+back to back from position 7 of a segment, each control word 7 cycles or
+more after the previous one, while the gearbox raises ``tx_ready`` in 5
+cycles of every 40. This is outside the bound and listed as open. The
+threshold of revision B (section 8.3) does not change this for the bursts
+already in the unit.
 
 3.4 Time stamps
 ---------------
@@ -376,8 +385,9 @@ made together.
 |                                           | a complemented CRC24 and the packet is lost |
 |                                           | downstream, as at the input                 |
 +-------------------------------------------+---------------------------------------------+
-| ends the packet before the field ends     | both pass unedited, counted in TRUNCATED    |
-| (only a burst shorter than 8 words can)   |                                             |
+| ends the packet before the field ends (a  | both pass unedited, counted in TRUNCATED    |
+| burst shorter than 8 words, which 2.1     |                                             |
+| excludes)                                 |                                             |
 +-------------------------------------------+---------------------------------------------+
 | starts a new packet (SOP)                 | held burst released unedited before it,     |
 |                                           | counted in TRUNCATED, also where its        |
@@ -794,8 +804,9 @@ document as written for them.
 | TRUNCATED counts a packet that ends     | 4.3, 5.1  | untagged IPv6 of 57 to 63 bytes, tagged |
 | before its versionPTP byte, where the   |           | of 65 to 67, Ethernet and IPv4 likewise,|
 | bytes after the end code in its last    |           | and a tagged held burst whose next      |
-| word pass the checks of 4.1 as an event |           | burst ends after 1 to 3 bytes; the      |
-| message                                 |           | packet itself leaves unchanged          |
+| word pass the checks of 4.1 as an event |           | burst ends after 1 to 3 bytes (a burst  |
+| message                                 |           | that 2.1 excludes); the packet itself   |
+|                                         |           | leaves unchanged                        |
 +-----------------------------------------+-----------+-----------------------------------------+
 | the core can perform the previous       | 7         | ``hresetn`` falls while an access waits |
 | register access again, for example a    |           | to cross, and the bus reset reaches the |

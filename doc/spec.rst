@@ -506,10 +506,11 @@ writes one record with ``pair`` set:
 * SOP on the second burst: release unedited, TRUNCATED counted, and the
   burst then treated as a first burst;
 * the message proves not to be an event message: release unedited;
-* the packet ends before the correctionField ends: release unedited,
-  TRUNCATED counted where the packet reached its versionPTP byte (byte 3 of
-  this burst for a tagged message whose type the held burst did not carry),
-  and nothing counted where it did not;
+* the packet ends before the correctionField ends, which needs a second
+  burst shorter than 8 words and so input that interface 2.1 excludes:
+  release unedited, TRUNCATED counted where the packet reached its
+  versionPTP byte (byte 3 of this burst for a tagged message whose type the
+  held burst did not carry), and nothing counted where it did not;
 * otherwise ``edit`` with the full old correctionField, and ``trailer``
   where it lies in the held burst or this burst; a trailer beyond is
   counted in TRAILER_MISSED.
@@ -1425,6 +1426,50 @@ it failed at 18 cycles on 26 bursts. A framer that cannot keep to the
 conditions can use revision B's threshold, which takes framer cycles for
 releases (16.1), but the threshold runs there show that this does not
 restore the bound for the bursts already in the unit.
+
+Where the gearbox withholds slots, the front fills and its releases stand
+one behind another. A burst then waits for every granted cycle that the
+parts and releases ahead of it take, so its latency is set by how many can
+stand there. At SLOTS = 2, when the burst's closing control word is
+transferred in cycle t, its part enters S0 and at most seven parts stand
+ahead of it, in S1 to S7 (the skid register fills only behind a cut, 4.1).
+A part holds one open word at most, so at most seven releases stand ahead,
+the burst's own included. In a filled front S7 uses every granted cycle,
+and a part with its release takes four at most: the older and the younger
+slot launched apart and a release of two segments, or, for a held burst of
+15 words, a release of three segments of which one carries a slot of the
+part (8.3). The count of interface 3.3 starts at launch cycle t - 4, whose
+segment is on ``tx_data`` in cycle t + 2 (8.2). At most
+four granted cycles from then on go to parts that have left S7 by cycle
+t + 1, because a part still in S7 in cycle t would leave S0 to S5 full
+behind it, and the framer could not transfer the closing word in that
+cycle. With the burst's own closing word this gives 4 + 7 x 4 + 1 = 33
+cycles. Seven parts in a row that each open a pair do so at rising
+positions, because every pair's burst carries 8 data words or more, and the
+seventh at position 6 at most, because its burst closes in the next part.
+One of them therefore opens at position 0, and with a held burst of 14
+words or fewer that part takes three cycles, which gives 32.
+
+At SLOTS = 1 the closing part waits in one S0 register while the other
+holds a segment of up to two parts, so at most nine parts stand ahead of it
+with S1 to S7. A part that opens a burst is followed by one that does not,
+so at most five releases stand ahead. Each part takes one granted cycle and
+each release r, which with four cycles before t, as at SLOTS = 2, gives
+4 + 9 + 5 x 3 + 1 = 29 cycles, or 24 with held bursts of 14 words or fewer
+(r = 2). A fifth cycle before t would need a part to leave S7 in cycle t,
+which moves the first part of the S0 segment on and leaves at most eight
+parts and four releases ahead, fewer cycles in all.
+
+The probe of runs, record 27, reaches both counts. Held first bursts of 15
+data words on 16 channels are followed by the 16 next bursts of 8 data
+words back to back, the first opening at position 7 and each control word
+7 cycles or more after the previous one, while the gearbox raises
+``tx_ready`` in 5 cycles of every 40. At SLOTS = 2 the 16th burst's closing
+control word is on ``tx_data`` 244 cycles after its transfer, 33 cycles
+once the withheld slots are taken off, and at SLOTS = 1 the same input
+reaches 29. With held bursts of 14 words it reaches 32 and 24. The context
+and pairs runs, at the framer's full rate, measure 19 and 20 cycles at
+SLOTS = 2 and 20 at SLOTS = 1, below these counts.
 
 14.4 Size
 ---------

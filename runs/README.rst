@@ -230,16 +230,20 @@ The bench runs on the RTL are listed below.
 |    | on passing runs,     |            | 28 of 30 and 19 of 20, survivors 12, 15 and 107      |
 |    | revision D           |            |                                                      |
 +----+----------------------+------------+------------------------------------------------------+
+| 27 | latency probe,       | 884a185,   | traffic within both conditions reaches 33 cycles at  |
+|    | withheld slots       | scratch    | SLOTS = 2 and 29 at SLOTS = 1 (32 and 24 with held   |
+|    |                      | copies     | bursts of 14 words), on revisions A and D            |
++----+----------------------+------------+------------------------------------------------------+
 
 Records: 01-first-synthesis, 02-first-placement, 03-clock-tree-and-routing,
 04-latency-behind-releases, 05-full-flow-d4df1d8,
 06-routing-and-first-signoff, 07-late-fixes-and-second-signoff,
 08-latency-bound-and-minimum-bursts, 09-slots-two, 10-surviving-mutants,
 11-signoff-frozen-slots-two, 12-eco-trial-patch, 13-eco-revision-b,
-14-release-1.0, 15-latency-condition, 16-revc-metal-eco,
-17-release-1.0.1, 18-release-1.1, 19-revd-first-layout,
-20-revd-parser-gates, 21-release-1.2-candidate,
-22-revd-coverage-and-mutants, 23-release-1.2, 24-reve-closure,
-25-release-1.3 and 26-end-code-and-bus-reset. In the ECO rows, a partial
-sign-off ran only the checks that its record names, and the cells are
-counted with taps from the stage's report.
+14-release-1.0, 15-latency-condition, 16-revc-metal-eco, 17-release-1.0.1,
+18-release-1.1, 19-revd-first-layout, 20-revd-parser-gates,
+21-release-1.2-candidate, 22-revd-coverage-and-mutants, 23-release-1.2,
+24-reve-closure, 25-release-1.3, 26-end-code-and-bus-reset and
+27-latency-withheld-slots. In the ECO rows, a partial sign-off ran only the
+checks that its record names, and the cells are counted with taps from the
+stage's report.

@@ -12,26 +12,29 @@ SIGNOFF OPEN tsu_revd (not signed off): 26 passed; open: bench, coverage, mutant
 SIGNOFF OPEN tsu_reve (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults, record
 ```
 
-Revision D meets setup with **+12.4 ps** and hold with **+3.9 ps** at
-709 ps and draws 118.7 mW; revision E, its RTL at **666 ps (1.5 GHz)**,
-meets them with **+34.2 ps** and **+2.7 ps** and draws 122.78 mW (81.8 pJ a
+Revision D meets setup with **+12.4 ps** and hold with **+3.9 ps** at 709
+ps and draws 118.7 mW; revision E, its RTL at **666 ps (1.5 GHz)**, meets
+them with **+34.2 ps** and **+2.7 ps** and draws 122.78 mW (81.8 pJ a
 cycle against revision D's 84.2). Revisions A, B and C are frozen and keep
 both faults, as interface 12 lists; their sign-off figures are release
 1.3's (record 25). A fresh checkout of 4f54c00 rebuilt revisions A to C
 byte for byte as a build of release 1.3's layout inputs, and revisions D
 and E byte for byte as the layouts signed off here, and CI passed on a
 clean clone of it. No revision is signed off. What is open is what
-signoff/pending lists: the latency bound under stacked releases in the
-context and pairs runs of every revision and the stacked run of revisions
-B to E, on the RTL and on both netlists (bench and gatesim); revision E's
-registers, resets and taken runs, which fail at 666 ps on causes traced to
-the locked bench, on the RTL and both netlists; coverage and mutants of
-every revision, which sign-off measures only when every run passes;
-revision B's one undecided CRC24 register in its equivalence check, a
-fault of the tool, tried again in record 26; at SLOTS = 1, the forms,
-context, pairs and edge runs; and short bursts whose two control words
-share a segment at SLOTS = 2, seen in a probe. Release 1.3 (5a86826,
-record 25) is the last release, and the figures below name their runs.
+signoff/pending lists: the latency bound under stacked releases, which
+traffic within the interface's conditions takes to 33 cycles where the
+gearbox withholds slots (29 at SLOTS = 1, specification 14.3, runs/ record
+27), and which the context and pairs runs of every revision and the
+stacked run of revisions B to E miss on the RTL and on both netlists
+(bench and gatesim); revision E's registers, resets and taken runs, which
+fail at 666 ps on causes traced to the locked bench, on the RTL and both
+netlists; coverage and mutants of every revision, which sign-off measures
+only when every run passes; revision B's one undecided CRC24 register in
+its equivalence check, a fault of the tool, tried again in record 26; at
+SLOTS = 1, the forms, context, pairs and edge runs; and short bursts whose
+two control words share a segment at SLOTS = 2, input outside interface
+2.1's rules, seen in a probe. Release 1.3 (5a86826, record 25) is the last
+release, and the figures below name their runs.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -80,7 +83,7 @@ unless the last column names another run.
 | Static IR drop | 3% per rail | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.23% VDD, 1.58% VSS | 1.16% VDD, 1.54% VSS | 1.30% VDD, 1.58% VSS | sign-off, estimate (typical RAM view) |
 | Power, workload run, TT | revision D: 119.8 mW (goal) | 133.2 mW | 133.1 mW | 133.1 mW (133.07) | 118.7 mW | 122.78 mW at 1.5 GHz (81.8 pJ a cycle, against revision D's 84.2) | sign-off, estimate (typical RAM view) |
 | Traffic in the workload run | >= 450 Gb/s | 470 Gb/s | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | 470 Gb/s at threshold 0 | 500.4 Gb/s at threshold 0 | sign-off |
-| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases | same, and **19** and **20** at thresholds 0 and 1 | same as revision B | same as revision C | 15 in the workload and edge runs; 19 and 20 under stacked releases, as revision D | sign-off, open; runs/ record 15 |
+| Latency of an unheld burst | <= 15 cycles | 15 in the workload and edge runs; **19** (context) and **20** (pairs) under stacked releases; **33** where the gearbox withholds slots (probe) | same, and **19** and **20** at thresholds 0 and 1 | same as revision B | same as revision C | 15 in the workload and edge runs; 19 and 20 under stacked releases, and 33, as revision D | sign-off, open; runs/ records 15 and 27 |
 | 64-byte bursts back to back | 641.9 Gb/s at SLOTS = 2 (specification 14.3) | 641.8 Gb/s | same | same | 641.8 Gb/s (runs/ record 20) | not run | bench of e350578, runs/ record 09 |
 | Router violations, DRC, LVS | 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
 | Utilization | 60% | 59.3% | 59.3% | 59.3% | 59.6% | 58.0% | own check |
@@ -183,23 +186,27 @@ Closed:
 
 Open, each listed in signoff/pending with its figure:
 
-* The latency bound fails under stacked releases: up to 19 cycles on 325 of
-  2,782 bursts in the context run and up to 20 on 25 of 650 in the pairs
-  run, on the RTL and on both netlists, at both revisions. A release must
-  precede its channel's next burst, and every part already in the unit waits
-  for its cycles, so two releases close together exceed the 3 cycles that
-  the 12-cycle path leaves (specification 14.3). The attempts made were
-  SLOTS = 2, which removes the split cycle; release sharing of a segment with
-  a waiting slot; and releases that start from S6. Meeting the bound in these
-  cases needs the traffic to keep to a condition: every release costs 3
-  cycles at most, and a pair's second burst arrives 7 cycles or more after
-  the previous pair's (specification 14.3, integration notes 3.3). The edge
-  run holds pairs at exactly that spacing and passes at 15 cycles. Revision
-  B's threshold takes framer cycles for releases but does not restore the
-  bound for bursts already in the unit: its stacked run, the context and
-  pairs inputs at thresholds 0 and 1, still reaches 19 and 20 cycles (338,
-  342, 18 and 23 late bursts), listed as a miss of revision B (runs/ record
-  15).
+* The latency bound fails under stacked releases. Where the gearbox
+  withholds slots, seven parts, each with a release, can stand ahead of a
+  burst, and traffic that keeps both conditions below takes it up to 33
+  cycles (29 at SLOTS = 1), a count of specification 14.3 that a probe
+  reached on revisions A and D (runs/ record 27). The context run measures
+  up to 19 cycles on 325 of 2,782 bursts and the pairs run up to 20 on 25 of
+  650, on the RTL and on both netlists, at every revision at 709 ps. A
+  release must precede its channel's next burst, and every part already in
+  the unit waits for its cycles, so two releases close together exceed the 3
+  cycles that the 12-cycle path leaves (specification 14.3). The attempts
+  made were SLOTS = 2, which removes the split cycle; release sharing of a
+  segment with a waiting slot; and releases that start from S6. Meeting the
+  bound in these cases needs the traffic to keep to a condition: every
+  release costs 3 cycles at most, and a pair's second burst arrives 7 cycles
+  or more after the previous pair's (specification 14.3, integration notes
+  3.3). The edge run holds pairs at exactly that spacing and passes at 15
+  cycles. Revision B's threshold takes framer cycles for releases but does
+  not restore the bound for bursts already in the unit: its stacked run, the
+  context and pairs inputs at thresholds 0 and 1, still reaches 19 and 20
+  cycles (338, 342, 18 and 23 late bursts), listed as a miss of revision B
+  (runs/ record 15).
 * Coverage and mutants: sign-off measures them only when every bench run
   passes, so they stand open at every revision. On the passing runs, `make
   function-passing`, `make eco-function-passing` and `make
@@ -248,10 +255,11 @@ Open, each listed in signoff/pending with its figure:
 * At SLOTS = 2 a burst of 6 data words or fewer whose two control words
   fall in one input segment leaves with end code 0 and its end code in an
   extra idle control word (8 of 16 such bursts in a probe on revision D's
-  copy). Interface 2.1 keeps the framer's bursts to 8 to 32 data words, so
-  no bench run sends them, but interface 4.3's table names a next burst
-  shorter than 8 words. It is not mended and stands in signoff/pending as
-  a row of the project's own.
+  copy). Such bursts are input outside the rules, since interface 2.1
+  keeps the framer's bursts to 8 to 32 data words, and no bench run sends
+  them. Interface 4.3 and 12 and specification 5.2 name bursts shorter than
+  8 words only as input that 2.1 excludes. It is not mended and stands in
+  signoff/pending as a row of the project's own.
 
 * At SLOTS = 1, the forms, context, pairs and edge runs fail on latency (16,
   20, 20 and 17 cycles), and the workload run at 16.
