@@ -103,6 +103,11 @@ cycles as what those runs measured. Interface 4.3 and 12 and specification
 5.2 now name next bursts shorter than 8 words as input that interface 2.1
 excludes.
 
+Revision B's equivalence check was tried again with version 1.6d of the
+sign-off command (``--only equiv``, 16:24 to 16:29 UTC).
+``u_back.u_tx.s12_term[185]`` stays undecided, and its row stands as a
+fault of the tool.
+
 Not run: the probe on the netlists, on revisions B and C and on revision E
 at 666 ps. Revision E's RTL is revision D's file for file and the count is
 in cycles. No committed bench run sends this input, so sign-off does not

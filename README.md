@@ -30,11 +30,11 @@ stacked run of revisions B to E miss on the RTL and on both netlists
 fail at 666 ps on causes traced to the locked bench, on the RTL and both
 netlists; coverage and mutants of every revision, which sign-off measures
 only when every run passes; revision B's one undecided CRC24 register in
-its equivalence check, a fault of the tool, tried again in record 26; at
-SLOTS = 1, the forms, context, pairs and edge runs; and short bursts whose
-two control words share a segment at SLOTS = 2, input outside interface
-2.1's rules, seen in a probe. Release 1.3 (5a86826, record 25) is the last
-release, and the figures below name their runs.
+its equivalence check, a fault of the tool, tried again in records 26 and
+27; at SLOTS = 1, the forms, context, pairs and edge runs; and short
+bursts whose two control words share a segment at SLOTS = 2, input outside
+interface 2.1's rules, seen in a probe. Release 1.3 (5a86826, record 25)
+is the last release, and the figures below name their runs.
 
 Tabora-TSU is a one-step PTP timestamping unit for the Interlaken system side of
 a 400G PHY, in ASAP7 at 1.41 GHz (709 ps). It takes one 512-bit segment of
@@ -234,9 +234,10 @@ Open, each listed in signoff/pending with its figure:
   keeps revision A's CRC24 tree, which the ECO does not touch, while the
   netlist it is compared with is revision B's own synthesis, which built the
   same XOR function in another structure. The row starts with 'tool:', and
-  the check tried again in record 26 leaves the same register undecided. `make
-  eco-checks` proves the routed netlist equal to revision B's synthesized
-  netlist register by register, and that netlist equal to the patched RTL.
+  the check tried again in records 26 and 27 leaves the same register
+  undecided. `make eco-checks` proves the routed netlist equal to revision
+  B's synthesized netlist register by register, and that netlist equal to
+  the patched RTL.
 * Revision C keeps revision B's latency misses (context, pairs and stacked
   runs), listed in signoff/pending.
 * Revision D keeps revision C's latency misses (context, pairs and stacked
